@@ -44,12 +44,14 @@ proc marker_count {file} {
   return $count
 }
 
-# With eight threads the global router took 35 minutes to clear its last
-# overflow, against 5 minutes with two, so it runs on two.
+# The router clears its last overflow, at the mouths of the channels between
+# the east and west SRAMs, only in a second round, once it has dropped the
+# double width of the core clock's root net. Fifteen passes a round got
+# there in 5 minutes on two threads, and fifty passes on eight took 35.
+set_thread_count 2
 file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt \
   $reports/route_drc.rpt
-set_thread_count 2
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $reports/route_congestion.rpt
 
 estimate_parasitics -global_routing
