@@ -121,6 +121,8 @@ clean-flow:
 # ==============================================================================
 
 include flow/stitch.mk
+include flow/backend.mk
+include flow/signoff.mk
 include tests/sim.mk
 include constraints/ci.mk
 include model/model.mk

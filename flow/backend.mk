@@ -6,8 +6,8 @@
 # Settings
 # ==============================================================================
 
-# The tree starts from the stitched database once the scan stage has made one
-export CTS_INPUT ?= $(if $(wildcard $(FLOW_BUILD)/stitch.odb),stitch,place)
+# The tree starts from the stitched database
+export CTS_INPUT ?= stitch
 
 # Each stage after the tree sources the constraints again with the tree built
 export TIMING_SDC ?= $(SDC_FILE)

@@ -15,6 +15,64 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
 # ==============================================================================
+# Diodes at the SRAM edges
+# ==============================================================================
+
+# The SRAM abstracts carry no antenna figures, so the router's antenna check
+# cannot see the gates behind an SRAM input or the drivers behind its
+# outputs. Every net into an SRAM gets a diode beside its first SRAM pin, and
+# every gate that an SRAM output drives gets a diode beside it. Clock nets
+# are left alone, so that the balanced tree keeps its loads. A diode starts
+# on its pin, at the SRAM's edge, and the legalizer moves it to the nearest
+# free site outside the SRAM.
+set block        [ord::get_db_block]
+set core         [$block getCoreArea]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_pin    [$diode_master findMTerm A]
+set diodes       0
+
+proc place_diode {net x y} {
+  upvar 1 block block core core diode_master diode_master diodes diodes
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+set guarded [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$iterm isInputSignal]} {
+      if {![dict exists $guarded [$net getName]]} {
+        dict set guarded [$net getName] 1
+        place_diode $net [$box xMin] [$box yMin]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          place_diode $net {*}[[$sink getInst] getLocation]
+        }
+      }
+    }
+  }
+}
+puts "route: $diodes diodes at SRAM pins and the gates they drive"
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ==============================================================================
 # Global routing
 # ==============================================================================
 

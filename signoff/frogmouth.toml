@@ -9,6 +9,10 @@ design  = "design.json"
 # timed together. The other modes bound them as asynchronous.
 related_clocks = [["clk", "spi_sck"]]
 
+# The flat chip has about 40,000 cells, 13 SRAMs and a 2.8 mm die, so every
+# tool is given four times its default time.
+patience = 4
+
 [vars]
 flow = "build/flow"
 

@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------------------
+# signoff.mk  Full build to GDS, the sign-off command and the project's checks
+# ------------------------------------------------------------------------------
+
+FINAL_SCAN_REPORT := $(FLOW_BUILD)/reports/scan_final.txt
+
+.PHONY: signoff signoff-run own-checks own-checks-bad final-scan-report \
+        final-scan-sim final-sims
+
+# ==============================================================================
+# Checks on the final database and netlist
+# ==============================================================================
+
+# The chains are traced again in the routed database, so that hold buffers
+# and any re-ordering by the later stages are seen.
+$(FINAL_SCAN_REPORT): $(FLOW_BUILD)/final.odb scripts/scan_report.py
+	@mkdir -p $(@D)
+	openroad -python -no_init -no_splash -exit scripts/scan_report.py $< > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv -f $@.new $@
+
+final-scan-report: $(FINAL_SCAN_REPORT)
+	@cat $<
+
+final-scan-sim: $(FLOW_BUILD)/final.v $(FINAL_SCAN_REPORT)
+	@mkdir -p $(LOGS)
+	$(call timed,final-scan-sim) tests/scan/scan_sim.py $^ $(FLOW_BUILD)/scan_sim_final
+
+final-sims: $(FLOW_BUILD)/final.v
+	$(MAKE) --no-print-directory reset-sim mbist-gate-sim SIM_NETLIST=$<
+
+# Utilization and outline on the placed database, chain balance, shift,
+# reset and MBIST simulations on the final netlist, core skew and hold
+# buffer area on the final database.
+own-checks: check-floorplan final-scan-report final-scan-sim final-sims clock-skew hold-buffers
+
+# Each of the project's checks refused on its kept bad input
+own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad \
+                mbist-gate-sim-bad clock-skew-bad hold-buffers-bad
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The command reads the synthesized netlist, the final database and the GDS
+# from build/flow, as signoff/frogmouth.toml names them.
+signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff: $(FLOW_BUILD)/final.gds
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-run
