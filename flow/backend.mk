@@ -25,14 +25,23 @@ export FINAL_FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill
 
 export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
+# The ECO stage gives each pin that misses hold by its margin a delay cell.
+# Cell delays, slow and fast, are the kit's into the smallest load.
+export ECO_HOLD_MARGIN  ?= 0.03
+export ECO_SETUP_MARGIN ?= 0.05
+export ECO_ROUNDS       ?= 3
+export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
+                           sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
+
 SKEW_LIMIT     ?= 0.6
 HOLD_LIMIT_PCT ?= 10.0
 
-.PHONY: cts route final gds routed-picture clock-skew clock-skew-bad \
+.PHONY: cts route eco final gds routed-picture clock-skew clock-skew-bad \
         hold-buffers hold-buffers-bad
 
 cts:   $(FLOW_BUILD)/cts.odb
 route: $(FLOW_BUILD)/route.odb
+eco:   $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds:   $(FLOW_BUILD)/final.gds
 
@@ -46,7 +55,10 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/figu
 $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS))
 
-$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/route.stamp flow/final.tcl FORCE
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl FORCE
+	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS))
+
+$(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))
 
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow/fill.py FORCE
@@ -59,7 +71,8 @@ $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow/fill.py FORCE
 # The stage scripts run through the common rule for databases
 $(FLOW_BUILD)/cts.odb:   | $(FLOW_BUILD)/$(CTS_INPUT).odb
 $(FLOW_BUILD)/route.odb: | $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/final.odb: | $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb:   | $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.odb: | $(FLOW_BUILD)/eco.odb
 
 # The final stage writes its DEF and netlist right after the database
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 
 set ::clock_tree_built 1
-open_stage route
+open_stage eco
 set_propagated_clock [all_clocks]
 
 # ==============================================================================

@@ -26,6 +26,7 @@ C0      529dfe5    CTS probe   -1.12 (TDO)    n/a           n/a        n/a      
                                -0.07 (reg)
 C1      529dfe5    CTS         +0.02 (reg)    n/a           +0.04      n/a       n/a    721,841      c1_clock_tree_stage.rst
                                -11.3 (SCD)
+C2      048111f    CTS         +0.018         0.00          +0.044     n/a       n/a    722,316      c2_clock_tree_p6.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 Run P2 ran on the working tree between the two commits, with the per-site
