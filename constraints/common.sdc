@@ -126,15 +126,6 @@ if {$mode ne "shift"} {
   # bound is the board's 10 ns plus one core cycle.
   set_max_delay  [expr {10.0 + $crossing_delay}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks spi_sck]
 
-  # scan_en is held low outside shift, so a lockup latch's output reaches only
-  # the scan input of the next flop in its chain, which the scan multiplexer
-  # leaves unselected. The chain's crossing from the core clock to SCK is
-  # timed in shift mode, where both come from one tester clock.
-  set lockup_outputs [get_pins -quiet u_scan_lockup_*/Q]
-  if {[llength $lockup_outputs] > 0} {
-    set_false_path -through $lockup_outputs
-  }
-
   # Port registers load and sample only on the even bus phase, which the
   # testbench asserts, so every site port path has two core cycles.
   set_multicycle_path 2 -setup -from $site_inputs

@@ -262,6 +262,32 @@ The core VDD and VSS pads sit at the middle of each side, inside the site
 group, to shorten the ring path. TCK, TDI and TDO sit together on the south side
 in line with the gap between FIFO2 and MAP2.
 
+7.4 Clock tree and routing
+--------------------------
+
+The clock tree is built on the stitched placement (flow/cts.tcl). The TDO
+inverter and its two flops stay off the TCK tree (DR-14). The SRAM clock pins
+are taken off the core clock while the trees are built, and each SRAM then
+gets a buffer of its own beside the nearest leaf buffer, driven from that
+leaf's parent, so that SRAM clocks sit inside the register spread. Delay
+cells between the SCK pad and its tree bring the SCK latency up to the core
+clock's, since both come from one tester clock in scan shift.
+
+Global routing takes 90% of Metal1, 50% of Metal2, 40% of Metal3 and 5% of
+Metal4 off, and clock nets run on Metal4 and Metal5. Over the program SRAM in
+the die's centre, the SRAM's Metal4 obstructions, the Metal5 straps of its
+grid and their vias leave fewer tracks than global routing counts, and the
+nets between the sequencer and the south half cross there; a box round it
+(960 to 1,800 um by 980 to 1,420 um) has 40% of Metal4, Metal5 and
+TopMetal1 taken off, so that part of them pass round the SRAM's ends
+(runs R1, R3 and R5). Diodes are placed at every SRAM input and beside every
+gate that an SRAM output drives, antennas are repaired on the global routes
+with a 50% ratio margin, and SRAM inputs that miss hold at the slow corner,
+where their hold time is 0.8 ns, get delay cells on the global routes. An ECO
+stage on the routed database (flow/eco.tcl) repairs what extraction still
+shows missing, with delay cells and sizing, and routes the changed nets
+again.
+
 8. Power
 ========
 

@@ -20,6 +20,21 @@ export ROUTE_LAYER_ADJUSTMENTS ?= Metal1 0.9 Metal2 0.5 Metal3 0.4 Metal4 0.05 \
                                   Metal5 0.0 TopMetal1 0.0 TopMetal2 0.0
 export ROUTE_CLOCK_LAYERS      ?= Metal4-Metal5
 
+# Run R1 left 1,941 markers after ten passes of detailed routing, all of
+# them over and below the program SRAM in the die's centre (x 1,000 to
+# 1,800 um, y 1,000 to 1,400 um), shorts and spacing on Metal4, Metal5 and
+# TopMetal1 against the SRAM straps. Global routing saw free tracks there
+# that the straps, their via stacks and the SRAM's own Metal4 take. Each
+# entry is x0 y0 x1 y1 in um, a layer and the share of its tracks taken off
+# in that box, so that global routing sends part of the crossing nets round
+# the SRAM's ends.
+export ROUTE_REGION_ADJUSTMENTS ?= 960 980 1800 1420 Metal4 0.4 \
+                                   960 980 1800 1420 Metal5 0.4 \
+                                   960 980 1800 1420 TopMetal1 0.4
+
+# Layer adjustments over every SRAM, as layer and share
+export ROUTE_SRAM_ADJUSTMENTS ?=
+
 # Decap cells break M1.b next to routed Metal1, so only plain fill is used
 export FINAL_FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
@@ -28,6 +43,7 @@ export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 # The ECO stage gives each pin that misses hold by its margin a delay cell.
 # Cell delays, slow and fast, are the kit's into the smallest load.
 export ECO_HOLD_MARGIN  ?= 0.03
+export ROUTE_HOLD_MARGIN ?= 0.08
 export ECO_SETUP_MARGIN ?= 0.05
 export ECO_ROUNDS       ?= 3
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
@@ -52,10 +68,11 @@ gds:   $(FLOW_BUILD)/final.gds
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/figures.tcl FORCE
 	$(call content_stamp,$(CTS_INPUT) $(TIMING_SDC))
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl FORCE
-	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS))
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cells.tcl FORCE
+	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_REGION_ADJUSTMENTS) \
+	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS))
 
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl FORCE
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/hold_cells.tcl
 
 set ::clock_tree_built 1
 open_stage route
@@ -19,111 +20,9 @@ file mkdir $reports
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 stage_report eco_start
 
-# Slacks from find_timing_paths are in ns, as are these
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
-
 # ==============================================================================
 # Procedures
 # ==============================================================================
-
-# Delay of each cell, slow and fast, into a small load, from the kit's tables
-set delay_cells {}
-foreach {name slow fast} $::env(ECO_DELAY_CELLS) {
-  lappend delay_cells [list $name $slow $fast]
-}
-
-proc pin_setup_slack {pin} {
-  set path [lindex [find_timing_paths -to $pin -scenes slow -path_delay max \
-                      -group_path_count 1 -endpoint_path_count 1] 0]
-  if {$path eq ""} {
-    return 1e9
-  }
-  get_property $path slack
-}
-
-proc instance_masters {} {
-  set masters [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-# The SRAMs' hold time is 0.8 ns at the slow corner and half that at the
-# fast one, so a short path into an SRAM can miss hold at the slow corner
-# alone, where repair_timing, which sizes its buffers at the fast corner,
-# leaves it. Each pin that misses at either corner gets a delay cell of its
-# own ahead of it, the shortest that covers the miss with 0.02 ns to spare,
-# provided the pin's setup slack at the slow corner keeps the margin. Pins
-# of one net that miss share their cell. Returns the number of cells.
-proc insert_hold_cells {round} {
-  global hold_margin setup_margin delay_cells
-  set misses [dict create]
-  foreach scene {slow fast} {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -sort_by_slack \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-      set pin  [get_property $path endpoint]
-      set name [get_full_name $pin]
-      set need [expr {$hold_margin - [get_property $path slack]}]
-      dict set pins $name $pin
-      if {![dict exists $misses $name $scene] || [dict get $misses $name $scene] < $need} {
-        dict set misses $name $scene $need
-      }
-    }
-  }
-  puts "eco: round $round, [dict size $misses] pins miss hold by the margin"
-
-  set by_net      [dict create]
-  set by_net_need [dict create]
-  dict for {name needs} $misses {
-    set iterm [sta::sta_to_db_pin [dict get $pins $name]]
-    if {$iterm eq "" || $iterm eq "NULL"} {
-      puts "eco: $name is a port and is left to the report"
-      continue
-    }
-    set net [[$iterm getNet] getName]
-    dict lappend by_net $net [dict get $pins $name]
-    foreach scene {slow fast} {
-      set need [expr {[dict exists $needs $scene] ? [dict get $needs $scene] : 0.0}]
-      if {![dict exists $by_net_need $net $scene] || [dict get $by_net_need $net $scene] < $need} {
-        dict set by_net_need $net $scene $need
-      }
-    }
-  }
-
-  set block [ord::get_db_block]
-  set um    [$block getDbUnitsPerMicron]
-  set count 0
-  dict for {net loads} $by_net {
-    set need_slow [dict get $by_net_need $net slow]
-    set need_fast [dict get $by_net_need $net fast]
-    set setup 1e9
-    foreach pin $loads {
-      set setup [expr {min($setup, [pin_setup_slack $pin])}]
-    }
-    foreach cell $delay_cells {
-      lassign $cell chosen slow fast
-      if {$slow >= $need_slow + 0.02 && $fast >= $need_fast + 0.02} {
-        break
-      }
-    }
-    if {$setup - $slow < $setup_margin} {
-      puts [format "eco: left %s, setup would break (hold need %.3f / %.3f ns, setup %.3f ns)" \
-              $net $need_slow $need_fast $setup]
-      continue
-    }
-    set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
-    set name eco_hold_${round}_$count
-    insert_buffer -buffer_cell $chosen -net [get_nets $net] -load_pins $loads \
-      -location [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}]] \
-      -buffer_name $name -net_name ${name}_net
-    puts [format "eco: %s %s on %s for %d pins, need %.3f / %.3f ns, setup %.3f ns" $name $chosen \
-            $net [llength $loads] $need_slow $need_fast $setup]
-    incr count
-  }
-  return $count
-}
 
 # Legalizes the new and changed cells alone, then routes again every net
 # that touches them

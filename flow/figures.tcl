@@ -75,7 +75,7 @@ proc cell_areas {} {
       continue
     }
     dict set areas cells [expr {[dict get $areas cells] + $area}]
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^(hold[0-9]+|eco_hold_.*)$} [$inst getName]]} {
       dict set areas hold [expr {[dict get $areas hold] + $area}]
     }
     if {[regexp {^clk(buf|load|dly)} [$inst getName]]} {

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/hold_cells.tcl
 
 set ::clock_tree_built 1
 open_stage cts
@@ -85,6 +86,19 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach {x0 y0 x1 y1 layer adjustment} $::env(ROUTE_REGION_ADJUSTMENTS) {
+  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
+}
+set um [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $um}}]
+    foreach {layer adjustment} $::env(ROUTE_SRAM_ADJUSTMENTS) {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+    }
+  }
+}
 
 # Both routers write one "violation type" entry for each marker, and no
 # file when there is none, so an old report is removed first.
@@ -144,6 +158,18 @@ foreach pass {setup hold setup} {
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
 
+# SRAM inputs can miss hold at the slow corner alone (run R1), which the
+# hold repair above leaves. They get delay cells here, on global routes, so
+# that no second detailed routing is needed for them.
+# The margin is wider than the ECO stage's, since extraction of the
+# detailed routes can move hold either way.
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+estimate_parasitics -global_routing
+global_route -start_incremental
+insert_hold_cells route
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
 estimate_parasitics -global_routing
 stage_report route_repair
 
@@ -164,7 +190,12 @@ if {$register_setup < -0.3 || $hold < -0.1 || $overflow > 0} {
 # Antennas
 # ==============================================================================
 
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# In run R3, 130 nets still broke the antenna rules on the detailed routes
+# after repair with a 20% margin here, and their repair on the detailed
+# routes took a second detailed routing that did not converge in the
+# crowded box over the program SRAM. The margin is 50%, and the detailed
+# routes are only checked.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_placement -verbose
 
 set_thread_count $::env(NUM_CORES)
@@ -174,10 +205,6 @@ set_thread_count $::env(NUM_CORES)
 # ==============================================================================
 
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-if {[repair_antennas sg13g2_antennanp -iterations 3]} {
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-}
 puts "route: [check_antennas -report_file $reports/route_antennas.txt] nets break antenna rules"
 
 global_connect

@@ -9,7 +9,8 @@ read_db $database
 set block [ord::get_db_block]
 set um    [$block getDbUnitsPerMicron]
 
-# Hold repair names its buffers hold<N>. Cell area counts standard cells
+# Hold repair names its buffers hold<N>, and the delay cells of the route and
+# ECO stages are named eco_hold_<round>_<N>. Cell area counts standard cells
 # without fill, decap and antenna diodes, and leaves out macros and pads.
 set cell_area 0.0
 set hold_area 0.0
@@ -25,7 +26,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $um / $um}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|eco_hold_.*)$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr holds
     dict incr masters $name
