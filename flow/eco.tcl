@@ -16,8 +16,18 @@ set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
 
 # Slack is judged on the router's wires, with the same extraction rules as
-# the final views.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# the final views. Extraction fills the database, and the timer takes the
+# wires only from a SPEF, read for each corner.
+proc load_extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(FLOW_BUILD)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+load_extracted eco_start
 stage_report eco_start
 
 # ==============================================================================
@@ -59,8 +69,6 @@ proc reroute_changed {before round} {
   }
   puts "eco: round $round, [llength $changed] cells changed, [dict size $nets] nets routed again"
 
-  set_thread_count 2
-  global_route -start_incremental
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -71,9 +79,6 @@ proc reroute_changed {before round} {
   set_thread_count $::env(NUM_CORES)
   file delete -force $reports/eco_drc.rpt
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  if {[repair_antennas sg13g2_antennanp -iterations 3]} {
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  }
 }
 
 # ==============================================================================
@@ -86,16 +91,20 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each round is judged on extracted wires. Setup is repaired by sizing and
-# buffering where it misses, then hold by delay cells. A round that changes
-# nothing ends the stage.
+# Each round is judged on extracted wires. The resizer works inside an
+# incremental global route, which it keeps up to date for the nets it
+# changes: slew and capacitance are repaired first, then setup by sizing and
+# buffering, then hold by delay cells. A round that changes nothing ends
+# the stage.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [instance_masters]
-  set setup  [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-  if {$setup < 0.0} {
+  set_thread_count 2
+  global_route -start_incremental
+  repair_design
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
     repair_timing -setup -setup_margin 0.02 -skip_last_gasp
   }
-  set cells [insert_hold_cells $round]
+  insert_hold_cells $round
   set changes 0
   dict for {name master} [instance_masters] {
     if {![dict exists $before $name] || [dict get $before $name] ne $master} {
@@ -103,11 +112,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   if {$changes == 0} {
+    global_route -end_incremental
     puts "eco: round $round changes nothing"
     break
   }
   reroute_changed $before $round
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  load_extracted eco_round$round
   stage_report eco_round$round
 }
 

@@ -31,4 +31,7 @@ write_verilog -remove_cells [concat bondpad_70x70 $::env(FINAL_FILL_CELLS)] $::e
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_BUILD)/final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/final.spef
+}
 stage_report final

@@ -27,8 +27,17 @@ C0      529dfe5    CTS probe   -1.12 (TDO)    n/a           n/a        n/a      
 C1      529dfe5    CTS         +0.02 (reg)    n/a           +0.04      n/a       n/a    721,841      c1_clock_tree_stage.rst
                                -11.3 (SCD)
 C2      048111f    CTS         +0.018         0.00          +0.044     n/a       n/a    722,316      c2_clock_tree_p6.rst
+R1      048111f    route       +0.011 (GR)    0.00 (GR)     -0.276     0         1,941  725,816      r1_route_unadjusted.rst
+                                                            (slow, GR)           (stopped)
+R3      23c38f0+   route       +0.015 (GR)    0.00 (GR)     -0.132     0         151    n/a          r3_r5_route_hotspot.rst
+                                                            (slow, GR)           (stopped)
+R5      23c38f0+   route       +0.006 (GR)    0.00 (GR)     -0.003     0         388    n/a          r3_r5_route_hotspot.rst
+                                                            (slow, GR)           (stopped)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
+A commit with ``+`` is that commit with the working-tree changes that the
+run's record lists. R3's and R5's DRC figures are the markers
+left when the second detailed routing, after antenna repair, was stopped.
 Run P2 ran on the working tree between the two commits, with the per-site
 phase flops and unkept configuration copies. The overflow marked GR* is from a
 global route of the same floorplan on an earlier synthesis, without the clock
