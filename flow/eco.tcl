@@ -94,15 +94,19 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # Each round is judged on extracted wires. The resizer works inside an
 # incremental global route, which it keeps up to date for the nets it
 # changes: slew and capacitance are repaired first, then setup by sizing and
-# buffering, then hold by delay cells. A round that changes nothing ends
+# buffering, then hold by delay cells. Pin swaps, clones and buffer removal
+# are left out, since they change a net's pins on cells whose master stays
+# the same, and a wire kept on such a net stops the router (DRT-1010). A round that changes nothing ends
 # the stage.
+set rerouted 0
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set before [instance_masters]
   set_thread_count 2
   global_route -start_incremental
   repair_design
   if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0.0} {
-    repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+    repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal
   }
   insert_hold_cells $round
   set changes 0
@@ -117,6 +121,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
   reroute_changed $before $round
+  set rerouted 1
   load_extracted eco_round$round
   stage_report eco_round$round
 }
@@ -134,4 +139,13 @@ if {$violations > 0} {
 }
 
 stage_report eco
-save_stage eco
+
+# Extraction drops the router's patches from the database in memory, so a
+# stage that changed nothing keeps the routed database as it was written.
+# After a reroute the database is saved from memory after extraction, and
+# so has lost its patches: an open item of the stage.
+if {$rerouted} {
+  save_stage eco
+} else {
+  file copy -force $::env(FLOW_BUILD)/route.odb $::env(FLOW_BUILD)/eco.odb
+}

@@ -216,7 +216,14 @@ if {$violations > 0} {
   error "detailed routing left $violations violations, see $reports/route_drc.rpt"
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-stage_report route
-
+# Extraction drops the router's patches (run R7 read 9,783 minimum-area
+# markers in the saved database), so the database is written first. The
+# timer takes the extracted wires only from a SPEF, read for each corner.
 save_stage route
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_BUILD)/route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/route.spef
+}
+stage_report route

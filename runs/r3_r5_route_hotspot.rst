@@ -12,12 +12,12 @@ side. The working tree over commit 23c38f0 held flow/route.tcl with the box
 adjustments (ROUTE_REGION_ADJUSTMENTS) and the antenna repair on the
 detailed routes that commit 723cb51 then removed.
 
-=====  ==========================================================  ============================
-Run    Box (um) and share of tracks taken off                      Commit
-=====  ==========================================================  ============================
-R3     960,980 to 1,800,1,420: Metal4, Metal5, TopMetal1 0.4       23c38f0+
-R5     980,1,165 to 1,786,1,377 (the SRAM and 10 um): same, 0.8   23c38f0+
-=====  ==========================================================  ============================
+=====  ====================================  ==========================================  ========
+Run    Box (um)                              Tracks taken off                            Commit
+=====  ====================================  ==========================================  ========
+R3     960,980 to 1,800,1,420                40% of Metal4, Metal5, TopMetal1            23c38f0+
+R5     980,1,165 to 1,786,1,377 (SRAM+10)    80% of Metal4, Metal5, TopMetal1            23c38f0+
+=====  ====================================  ==========================================  ========
 
 Markers after each pass of detailed routing, against R1:
 

@@ -27,17 +27,24 @@ C0      529dfe5    CTS probe   -1.12 (TDO)    n/a           n/a        n/a      
 C1      529dfe5    CTS         +0.02 (reg)    n/a           +0.04      n/a       n/a    721,841      c1_clock_tree_stage.rst
                                -11.3 (SCD)
 C2      048111f    CTS         +0.018         0.00          +0.044     n/a       n/a    722,316      c2_clock_tree_p6.rst
-R1      048111f    route       +0.011 (GR)    0.00 (GR)     -0.276     0         1,941  725,816      r1_route_unadjusted.rst
-                                                            (slow, GR)           (stopped)
-R3      23c38f0+   route       +0.015 (GR)    0.00 (GR)     -0.132     0         151    n/a          r3_r5_route_hotspot.rst
-                                                            (slow, GR)           (stopped)
-R5      23c38f0+   route       +0.006 (GR)    0.00 (GR)     -0.003     0         388    n/a          r3_r5_route_hotspot.rst
-                                                            (slow, GR)           (stopped)
+R1      048111f    route       +0.011 (GR)    0.00 (GR)     -0.276     0         1941*  725,816      r1_route_unadjusted.rst
+                                                            (slow GR)
+R3      23c38f0+   route       +0.015 (GR)    0.00 (GR)     -0.132     0         151*   n/a          r3_r5_route_hotspot.rst
+                                                            (slow GR)
+R5      23c38f0+   route       +0.006 (GR)    0.00 (GR)     -0.003     0         388*   n/a          r3_r5_route_hotspot.rst
+                                                            (slow GR)
+R6      723cb51    route       +0.015 (GR)    0.00 (GR)     +0.040     0         0      726,805      r6_route_first_pass.rst
+R7      3b5e25e    GDS         -2.452 (ext)   -117.0 (ext)  -0.134     0         0      726,805      signoff_r7.rst
+                               -3.50 (so)                   (slow)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
 run's record lists. R3's and R5's DRC figures are the markers
 left when the second detailed routing, after antenna repair, was stopped.
+R7 is R6's routed database taken through the ECO stage with no rounds
+(``ECO_ROUNDS=0``), the final stage and the GDS. "GR" figures are on
+global-route parasitics, "ext" on the stage's own
+extraction, "signoff" from the sign-off run's extraction at maximum RC.
 Run P2 ran on the working tree between the two commits, with the per-site
 phase flops and unkept configuration copies. The overflow marked GR* is from a
 global route of the same floorplan on an earlier synthesis, without the clock

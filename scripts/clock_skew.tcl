@@ -33,8 +33,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# Extraction fills the database, and the timer takes the wires only from a
+# SPEF, so the extraction is written out and read back for each corner.
 if {$wired > $nets / 2} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $database].skew.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 } else {
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement

@@ -11,66 +11,77 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Placed chip, run P6](runs/placed.png)
+![Routed chip, run R6](runs/routed.png)
 
-The layout figures below come from run P6 (runs/runs.rst names its commit,
-with the clock-tree probe C0 on commit 529dfe5), and the function figures from
-signoff's bench, coverage and mutants checks on that commit. The chip is **not
-signed off**: the flow reaches placement and scan stitching, and the clock
-tree, routing, GDS and the full sign-off run are not done yet.
+The layout figures below come from runs R6 and R7 (runs/runs.rst), on commit
+3b5e25e with `ECO_ROUNDS=0`, and the sign-off figures from the one full
+`signoff run signoff/frogmouth.toml` made on R7's sealed, filled GDS
+(runs/signoff_r7.rst). The chip is **not signed off**: that run ends in
+SIGNOFF FAIL, and every miss it found stands in signoff/pending. The main
+open work is setup on the extracted wires (-3.50 ns at the slow corner, 433
+endpoints), 359 slew misses, 119 antenna nets, and minimum-area markers that
+the route stage's database lost with its patches.
+
+## RTL freeze
+
+The RTL is frozen at commit c2b46e1 (the last change to rtl/). Later RTL
+changes need a reason from a report, a review or a failing test.
+
+| Figure | Value | Source |
+|---|---|---|
+| Synthesized standard cells | 41,337, of which 10,031 ABC buffers (31,306 without) | build/flow/synth.odb, run C2 |
+| Synthesized standard-cell area | 596,337 um2 (512,138 um2 without the ABC buffers) | the same |
+| Macros and pads | 13 SRAMs (1.70 mm2), 83 pads | |
+| Core | 2,026.08 um square, origin 370.08 um | flow/floorplan.tcl, run P6 |
+| Die | 2,766.96 um square | the same |
+| Starting utilization | 56.2% | run P6 |
 
 ## Targets
 
-The table below sets each target of the specification against what has been
-measured so far.
+The table sets each target of the specification against what has been
+measured. "R7" means the full sign-off run on the R7 layout; "own" means the
+project's own check (`make own-checks`) on the same build.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput, four sites, no retries | 200 MB/s | 200.0 MB/s | test=workload, RTL | met on RTL |
-| MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | test=mbist, RTL; tests/mbist_gate on the stitched netlist | met before the clock tree |
-| Setup, every mode, slow corner with OCV | 0 ns | +0.07 ns register to register (func, ideal clocks); port paths -2.23 ns until the clock tree gives its insertion delay (+0.39 ns or better with the probe tree C0) | runs P6, C0, C1 | open |
-| Hold, slow and fast | 0 ns | not measured on a built tree | | open |
-| Starting utilization | 56% | 56.2%, with zero global-route overflow before the tree | runs P6 | met |
-| Static IR drop at 1.25 times MBIST power | 2% (1.6% at MBIST power) | not measured | | open |
-| Core-domain skew | 0.6 ns | not measured on a landed tree (2.72 ns in the untuned probe C0) | run C0 | open |
-| Hold buffers | under 10% of cell area | not measured on a landed tree | | open |
-| Scan chain lengths | within one flop | 728 to 729 flops in 8 chains, one lockup latch | run P6, scripts/scan_report.py | met before the clock tree |
-| Scan shift simulation | every chain flushes | 8 chains pass | tests/scan on the stitched netlist | met before the clock tree |
-| Control outputs known after reset | no X | 55 outputs known | tests/reset, RTL and stitched netlist | met before the clock tree |
-| MBIST on the final netlist | every macro passes | stitched netlist only | tests/mbist_gate | open |
-| Coverage | 90% of lines and branches | 99.1% lines, 96.5% branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 | signoff mutants | met |
-| Size | about 32,000 cells | 30,795 synthesized, 32,913 placed without buffers | run P6 | |
+| Throughput, four sites, no retries | 200 MB/s | 200.0 MB/s | signoff goals (test=workload), R7 | met |
+| MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals, R7; own gate-level MBIST on R7's final netlist | met |
+| Setup, every mode, slow corner with OCV | 0 ns | -3.50 ns, 433 endpoints (u_config register read path); recovery -0.48 ns | signoff slack, R7 | open |
+| Hold, every mode and corner | 0 ns | -0.10 ns worst (shift, fast); one SRAM input -0.09 ns at slow | signoff slack, R7 | open |
+| Starting utilization | 56% | 56.2% | own, place.odb | met |
+| Static IR drop at MBIST power | 1.6% | see runs/signoff_r7.rst | signoff ir, R7 | met |
+| Core-domain skew | 0.6 ns | 0.458 ns slow, 0.274 ns fast | own (scripts/clock_skew.tcl), R7 final.odb | met |
+| Hold buffers | under 10% of cell area | 1.82% (844 cells) | own (scripts/hold_buffers.tcl), R7 | met |
+| Scan chain lengths | within one flop | 728 to 729 flops in 8 chains, one lockup latch | own (scripts/scan_report.py), R7 final.odb | met |
+| Scan shift simulation | every chain flushes | 8 chains pass | own (tests/scan), R7 final netlist | met |
+| Control outputs known after reset | no X | 55 outputs known, tap_trst_n low at power-up | own (tests/reset), RTL and R7 final netlist | met |
+| MBIST on the final netlist | every macro passes | fail bits 0000h | own (tests/mbist_gate), R7 final netlist | met |
+| Coverage | 90% of lines and branches | PASS | signoff coverage, R7 (in CI) | met |
+| Mutants | 85% of 30, 70% of 20 control | PASS | signoff mutants, R7 (in CI) | met |
+| DRC, LVS | none | see runs/signoff_r7.rst | signoff drc, lvs, R7 | open |
+| Size | about 32,000 cells | 31,306 synthesized without ABC buffers (41,337 with) | build/flow/synth.odb | |
 
-## Status
-
-Closed: the full-size RTL of every unit, the specification, interface and
-review documents, the two protocol models, the testbench with its reference
-model (bench, coverage and mutants pass), constraints for all five modes, the
-sign-off configuration, the flow from synthesis through placement with every
-register-to-register path met at the slow corner with ideal clocks, scan
-stitching with its chain report and shift simulation, and the four-state reset
-and gate-level MBIST simulations on the stitched netlist.
-
-Open: the clock tree (which must give the DQ inputs and the rst_n release their
-insertion delay, balance the SRAM clock pins and keep the TDO flops off the
-tree), routing, fill, seal ring, GDS, the full sign-off run and the release
-views. Known misses stand in signoff/pending. This chip has one level, so flat
-timing across a hierarchy does not apply.
+This chip has one level, so flat timing across a hierarchy does not apply.
+The SRAM timing rests on the kit's Liberty views, and the power and IR figures
+on those views and a simulated workload: they are estimates.
 
 ## Using it
 
 Tools: the `signoff` command (the project's sign-off, required), Yosys with
-read_slang, OpenROAD and OpenROAD-flow-scripts, Verilator, KLayout and the IHP
-SG13G2 PDK in `$PDK_ROOT`. `make model` needs the Debian package rumur.
+read_slang, OpenROAD and OpenROAD-flow-scripts, Verilator, Icarus Verilog,
+KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` needs the Debian
+package rumur.
 
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make signoff` | everything from an empty build folder to the filled GDS, the project's own checks (`make own-checks`) and the full `signoff run signoff/frogmouth.toml` |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
-| `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation |
-| `make reset-sim mbist-gate-sim` | the four-state reset simulation and the gate-level MBIST run |
-| `make picture` | runs/placed.png |
+| `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
+| `make cts route eco final gds` | clock tree, routing, the ECO stage on the routed database, fill cells and final views, and the sealed, filled GDS |
+| `make own-checks` | utilization and outline, chain balance and shift simulation, four-state reset simulation and gate-level MBIST on the final netlist, core-domain skew and hold-buffer area |
+| `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse |
+| `make picture routed-picture` | runs/placed.png and runs/routed.png |
 | `make model` | the Murphi protocol models (not in CI) |
 
 The test command is `make ci`. `build/` holds every result and is not
@@ -80,7 +91,7 @@ committed; each stage is redone only when the content of its inputs changes.
 
 | File | Content |
 |---|---|
-| doc/specification.rst | architecture, cycle budgets, clocks, resets, modes, floorplan, power and the derivation of sizes and margins |
+| doc/specification.rst | architecture, cycle budgets, clocks, resets, modes, floorplan, clock tree and routing, power and the derivation of sizes and margins |
 | doc/interface.rst | pins, bus operations, instructions, registers, records and what happens where requests meet |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
 | doc/protocol_model.rst | the Murphi models of the broadcast and catch-up protocol |
