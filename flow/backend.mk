@@ -45,7 +45,10 @@ export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 export ECO_HOLD_MARGIN  ?= 0.03
 export ROUTE_HOLD_MARGIN ?= 0.08
 export ECO_SETUP_MARGIN ?= 0.05
-export ECO_ROUNDS       ?= 3
+# The rounds' detailed routing stops with DRT-1010 on two nets by the east
+# pads (run R7's record), so the stage runs with none until that is mended;
+# ECO_ROUNDS=3 runs them.
+export ECO_ROUNDS       ?= 0
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
                            sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
 

@@ -5,7 +5,12 @@ Sign-off run on the R7 layout (first full pass)
 ``signoff run signoff/frogmouth.toml --record`` (signoff 1.6d), with the flow
 folder of run R7: commit 3b5e25e, ``make gds ECO_ROUNDS=0``, that is R6's
 routed database through the ECO stage with no rounds, the final stage and the
-sealed, filled GDS. Every check ran. The project's own checks ran on the same
+sealed, filled GDS. Every check ran, in 49 minutes (the kit's DRC deck took 2,926 s of it).
+The verdict was SIGNOFF FAIL: 23 passed; routing, antenna, drc, slack, clocks
+and electrical failed. Figures: power 123.6 mW on test=mbist over 332,070 to
+336,395 ns, static drop VDD 1.04% (12.5 mV) and VSS 0.79%, setup slack
+-3.50 ns, hold slack -0.104 ns, cell area 750,320 um2, wire 3.89 m, 95,857
+timed endpoints. The project's own checks ran on the same
 build (``make own-checks``, whose clock-skew script was then corrected to read
 the extracted wires; see below).
 
@@ -46,7 +51,14 @@ electrical      FAIL    slew: 359 pins at the slow corner (worst 4.60 ns); capac
 sdc             PASS    49 of 49
 constrained     PASS    40 of 40
 exceptions      PASS
-@@REST@@
+lvs             PASS    26 of 26 (SRAMs and pads as black boxes)
+drc             FAIL    3 of 19 items; minimum area M2.d 35,998, M3.d 6,984, M4.d 2,983; global
+                        density of Activ, Metal1 and Metal2 below 35%; 800 um windows below
+                        25% on Metal1 to Metal5; M1.e 4, M2.a 2, M2.b 7, TM1.b, TM2.c
+goals           PASS    throughput 200 MB/s, MBIST 10,249 cycles
+levels          N/A     no hardened block
+faults          N/A     no [[fault]] listed
+record          N/A     18 figures written to runs/signoff.csv
 ==============  ======  =====================================================================
 
 Causes
