@@ -91,7 +91,11 @@ package rumur.
 R7 did: its rounds repair on the extracted wires, and their detailed routing
 still stops with DRT-1010. Since R7, the route stage saves its database
 before extraction, so that the router's patches are kept; that change has
-not yet been through a sign-off run.
+not yet been through a sign-off run. `make signoff` has not yet been run as
+one command from an empty folder: R7's stages ran through make (synthesis to
+the clock tree from an empty folder, routing and the later stages in build
+folders of their own), the own checks as the same scripts on that build, and
+the sign-off command by hand.
 
 The test command is `make ci`. `build/` holds every result and is not
 committed; each stage is redone only when the content of its inputs changes.
