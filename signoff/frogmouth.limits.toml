@@ -103,3 +103,7 @@ min = 200.0
 [[goal]]
 figure = "bench_mbist_cycles"      # March C- on all 13 SRAMs at once
 max = 19999
+
+[[goal]]
+figure = "die_area_um2"            # the outline that 56% starting utilization gives at RTL freeze:
+max = 7700000                      # core 2,026 um, die 2,767 um square (7.656 mm2), plus half a percent for grid rounding
