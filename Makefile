@@ -122,6 +122,7 @@ clean-flow:
 
 include flow/stitch.mk
 include flow/backend.mk
+include flow/pinout.mk
 include flow/signoff.mk
 include tests/sim.mk
 include constraints/ci.mk
