@@ -57,6 +57,8 @@ and ``tap_tdo`` use sg13g2_IOPadTriOut16mA, ``irq`` sg13g2_IOPadOut16mA, and
 every other input sg13g2_IOPadIn. Core supply uses sg13g2_IOPadVdd and
 sg13g2_IOPadVss, one of each on every side. The I/O supply uses
 sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss on the north, south and west sides.
+The side, position and test-mode use of every pad are tabulated in
+doc/pinout.rst, which scripts/pinout.tcl generates from the final database.
 
 1.3 Test-mode pin sharing
 -------------------------
@@ -348,6 +350,8 @@ A write takes effect after edge 56, once ``spi_cs_n`` has risen or not. Extra
 edges are ignored. A frame with another command, or ended before its last edge,
 has no effect. MISO is driven only while ``spi_cs_n`` is low. SCK must keep
 running through the dummy byte, which gives the core time to read the register.
+With ``clk`` at 100 MHz and SCK at up to 25 MHz, every read is answered in
+time.
 
 5.2 Registers
 -------------

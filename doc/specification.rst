@@ -136,7 +136,8 @@ TDO pad, because TDO is launched on the falling edge with 5 ns left (9.5).
 
 The chip has three reset domains. ``rst_n`` resets the core through a
 synchronizer that asserts at once and releases two cycles after the release
-edge, and resets the SPI logic directly. ``spi_cs_n`` high resets the SPI frame
+edge, with one second stage for each unit (9.7), and resets the SPI logic
+directly. ``spi_cs_n`` high resets the SPI frame
 state. ``tap_trst_n`` and Test-Logic-Reset reset the TAP. doc/interface.rst
 section 4 gives what each does alone.
 
@@ -389,6 +390,71 @@ March C- takes ten operations a word. The nine single-port memories share one
 then port B, in 5,120 cycles within that run, since port B cannot share the
 port A sweep once port A has changed the data. With framing and the compare
 pipeline the run takes about 10,300 cycles, against the limit of 20,000.
+
+9.7 Reset release and register reads
+------------------------------------
+
+The sign-off run on the R7 layout (runs/signoff_r7.rst) missed recovery by
+0.48 ns on CAM flops of site 1, behind the one buffer tree that carried the
+core reset from the synchronizer, and setup by 3.50 ns on the register read,
+which gathered CAM entries and site values from all four sites through their
+read muxes into ``reg_rdata`` in one cycle. Both were changed in the RTL after
+the freeze, as that report called for.
+
+The first synchronizer flop (``u_reset.stage1``) stays at the centre and is
+the only flop that samples ``rst_n``. Every unit that takes the core reset has
+its own second stage, a kept copy in ``u_reset`` that is placed with the unit
+and followed by its own test-mode bypass. The table below lists the copies.
+
+=====  =========================================================================
+Copy   Unit
+=====  =========================================================================
+0      sequencer
+1      crossbar broadcast register
+2      reconvergence scheduler
+3-6    site engines 0 to 3, each with its crossbar input stage and bus-edge flop
+7-10   fail loggers 0 to 3
+11     SPI target, core side
+12     register file
+13     MBIST controller
+=====  =========================================================================
+
+The copies are cleared by stage1 and sample stage1, so the pad reaches only
+stage1 and its recovery window (section 4) is unchanged. Stage1 rises at E1
+and every copy at E2, as the single second stage did, so each unit leaves
+reset at E2 and the bus-edge flops of every site first toggle at E3. The first
+bus cycle still starts at E4. Each copy drives only its own unit's reset tree.
+
+A register read starts when the SPI target raises ``reg_req`` (edge T0), and
+``reg_addr`` is held until ``reg_ack``. The register file takes the read
+selects from ``reg_addr`` at T1. The site values (STATUS, LOG_COUNT,
+SITE_STATUS) are registered at the centre at T2, after the lane select, and
+the answer at T3. Each CAM copies ``cam_index`` at T2 and registers its entry
+at T3. Skip-map, logger and program data are registers in their units, and
+every memory or CAM answer passes one gather register at the centre before
+``reg_rdata``. Every leg is a single-cycle path that either crosses the die
+into a short select or stays local. The table below gives the edge at which
+``reg_ack`` rises, where w counts the cycles in which the logger writes a
+record.
+
+===========  ==========  ==========
+Read         R7 RTL      Current
+===========  ==========  ==========
+register     T2          T3
+CAM          T3          T5
+skip map     T4          T5
+program      T5          T6
+logger       T5 + w      T6 + w
+===========  ==========  ==========
+
+Registers and CAM entries are sampled on the same edges as before (T2 and
+T3), so every read returns the same value. The answer must cross back before
+SCK edge 30, where the acknowledge synchronizer samples it for the response at
+edge 32. The request toggles at edge 24, which leaves 6 SCK periods, 24 core
+cycles at 25 MHz. The request synchronizer and ``reg_req`` take up to 4 cycles
+and the acknowledge toggle one more, so a logger read needs 11 + w cycles. A
+logger writes at most one record a codeword, so the margin is about 12 cycles
+and the extra latency is not seen at the pins.
 
 10. Measured figures
 ====================

@@ -7,6 +7,7 @@ module broadcast_crossbar
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [3:0]   stage_rst_n,
   input  logic         stall,
   input  logic         op_valid,
   input  logic [30:0]  op,
@@ -31,7 +32,7 @@ module broadcast_crossbar
   // input stages, one beside each site
   site_input_stage u_stage0 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[0]),
     .stall           (stall),
     .broadcast_valid (broadcast_valid),
     .broadcast_op    (broadcast_op),
@@ -41,7 +42,7 @@ module broadcast_crossbar
 
   site_input_stage u_stage1 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[1]),
     .stall           (stall),
     .broadcast_valid (broadcast_valid),
     .broadcast_op    (broadcast_op),
@@ -51,7 +52,7 @@ module broadcast_crossbar
 
   site_input_stage u_stage2 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[2]),
     .stall           (stall),
     .broadcast_valid (broadcast_valid),
     .broadcast_op    (broadcast_op),
@@ -61,7 +62,7 @@ module broadcast_crossbar
 
   site_input_stage u_stage3 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[3]),
     .stall           (stall),
     .broadcast_valid (broadcast_valid),
     .broadcast_op    (broadcast_op),

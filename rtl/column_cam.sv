@@ -82,13 +82,37 @@ module column_cam
     end
   end
 
+  logic [4:0]  read_index_local;
+  logic [16:0] selected_entry;
+
   // host readout, zero for an empty entry and beyond DEPTH
   always_comb begin
-    read_entry = 17'd0;
+    selected_entry = 17'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (read_index == 5'(i) && entry_valid[i]) begin
-        read_entry = {1'b1, entry_column[i]};
+      if (read_index_local == 5'(i) && entry_valid[i]) begin
+        selected_entry = {1'b1, entry_column[i]};
       end
+    end
+  end
+
+  // The index from the register file is taken into a local copy before it
+  // fans out to the read mux, and the entry is registered here, so that
+  // neither long wire carries logic. read_entry follows read_index two cycles
+  // later. Keep stops synthesis from merging the four sites' equal copies.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_index_local <= 5'd0;
+    end else begin
+      read_index_local <= read_index;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_entry <= 17'd0;
+    end else begin
+      read_entry <= selected_entry;
     end
   end
 

@@ -226,13 +226,50 @@ module config_registers
   end
 
   // --------------------------------------------------------------------------
+  // Read select
+  // --------------------------------------------------------------------------
+
+  logic       select_register_space;
+  logic [4:0] select_register;
+  logic [1:0] select_lane;
+  logic [1:0] select_site;
+  logic       select_program;
+  logic       select_map;
+  logic       select_log;
+
+  // reg_addr holds for the whole access, so the read muxes are steered from
+  // these copies, loaded every cycle, rather than from the SPI target's flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_register_space <= 1'b0;
+      select_register       <= 5'd0;
+      select_lane           <= 2'd0;
+      select_site           <= 2'd0;
+      select_program        <= 1'b0;
+      select_map            <= 1'b0;
+      select_log            <= 1'b0;
+    end else begin
+      select_register_space <= register_space;
+      select_register       <= register_index;
+      select_lane           <= lane;
+      select_site           <= cam_space ? cam_site : site;
+      select_program        <= program_space;
+      select_map            <= map_space;
+      select_log            <= log_space;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Register read
   // --------------------------------------------------------------------------
 
   logic [31:0] status;
+  logic [31:0] status_held;
   logic [31:0] pin_map_value;
   logic [31:0] log_count_value;
   logic [31:0] site_status_value;
+  logic [31:0] log_count_held;
+  logic [31:0] site_status_held;
   logic [31:0] register_value;
 
   assign status = {4'd0, log_full, cam_overflow, empty, rereading, skipping,
@@ -241,7 +278,7 @@ module config_registers
   // Lanes are picked by case rather than by a computed part-select, which the
   // netlist writer turned into an out-of-range select that simulators read as 0.
   always_comb begin
-    case (lane)
+    case (select_lane)
       2'd0: begin
         pin_map_value     = {8'd0, pin_maps[23:0]};
         log_count_value   = {14'd0, log_lost[0], log_full[0], 6'd0, log_count[9:0]};
@@ -265,12 +302,26 @@ module config_registers
     endcase
   end
 
+  // The site values come from across the die, so they are registered after
+  // the lane select and before the register mux.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held      <= 32'd0;
+      log_count_held   <= 32'd0;
+      site_status_held <= 32'd0;
+    end else begin
+      status_held      <= status;
+      log_count_held   <= log_count_value;
+      site_status_held <= site_status_value;
+    end
+  end
+
   always_comb begin
     register_value = 32'd0;
-    if (register_space) begin
-      case (register_index)
+    if (select_register_space) begin
+      case (select_register)
         REG_CHIP_ID[4:0]:          register_value = CHIP_ID_VALUE;
-        REG_STATUS[4:0]:           register_value = status;
+        REG_STATUS[4:0]:           register_value = status_held;
         REG_START_PC[4:0]:         register_value = {23'd0, start_pc};
         REG_ECC_THRESHOLD[4:0]:    register_value = {18'd0, ecc_threshold};
         REG_RETRY_LIMIT[4:0]:      register_value = {28'd0, retry_limit};
@@ -280,8 +331,8 @@ module config_registers
         REG_TCCS[4:0]:             register_value = {24'd0, tccs};
         REG_LOG_THRESHOLD[4:0]:    register_value = {22'd0, log_threshold};
         5'h10, 5'h11, 5'h12, 5'h13: register_value = pin_map_value;
-        5'h18, 5'h19, 5'h1A, 5'h1B: register_value = log_count_value;
-        5'h1C, 5'h1D, 5'h1E, 5'h1F: register_value = site_status_value;
+        5'h18, 5'h19, 5'h1A, 5'h1B: register_value = log_count_held;
+        5'h1C, 5'h1D, 5'h1E, 5'h1F: register_value = site_status_held;
         default:                    register_value = 32'd0;
       endcase
     end
@@ -291,11 +342,11 @@ module config_registers
   // Memory and CAM requests
   // --------------------------------------------------------------------------
 
-  logic local_pending;
-  logic memory_pending;
-  logic cam_wait;
-  logic cam_sample;
-  logic memory_ack;
+  logic       local_pending;
+  logic       memory_pending;
+  logic [2:0] cam_delay;
+  logic       cam_ready;
+  logic       memory_ack;
 
   assign prog_addr  = reg_addr[9:1];
   assign prog_write = reg_write;
@@ -315,8 +366,7 @@ module config_registers
       cam_index      <= 5'd0;
       local_pending  <= 1'b0;
       memory_pending <= 1'b0;
-      cam_wait       <= 1'b0;
-      cam_sample     <= 1'b0;
+      cam_delay      <= 3'd0;
     end else begin
       prog_req      <= program_commit || program_read;
       map_req       <= {4{map_access}} & (4'd1 << site);
@@ -329,15 +379,16 @@ module config_registers
         memory_pending <= 1'b0;
       end
 
-      // The entry is sampled two cycles after cam_index changes, which covers
-      // a CAM whose read mux is registered.
+      // Each CAM copies cam_index and then registers its entry, so the
+      // entries are valid in the third cycle after cam_read.
       if (cam_read) begin
         cam_index <= reg_addr[4:0];
       end
-      cam_wait   <= cam_read;
-      cam_sample <= cam_wait;
+      cam_delay <= {cam_delay[1:0], cam_read};
     end
   end
+
+  assign cam_ready = cam_delay[2];
 
   // --------------------------------------------------------------------------
   // Answer
@@ -348,10 +399,15 @@ module config_registers
   logic [63:0] log_record;
   logic [31:0] log_half;
   logic [16:0] cam_entry;
+  logic        memory_done;
+  logic        gather_valid;
+  logic [31:0] gather_word;
+  logic        local_ready;
 
-  assign program_half = reg_addr[0] ? prog_rdata[63:32] : prog_rdata[31:0];
+  assign program_half = select_lane[0] ? prog_rdata[63:32] : prog_rdata[31:0];
+
   always_comb begin
-    case (site)
+    case (select_site)
       2'd0:    map_word = map_rdata[31:0];
       2'd1:    map_word = map_rdata[63:32];
       2'd2:    map_word = map_rdata[95:64];
@@ -360,7 +416,7 @@ module config_registers
   end
 
   always_comb begin
-    case (site)
+    case (select_site)
       2'd0:    log_record = log_rdata[63:0];
       2'd1:    log_record = log_rdata[127:64];
       2'd2:    log_record = log_rdata[191:128];
@@ -369,7 +425,7 @@ module config_registers
   end
 
   always_comb begin
-    case (cam_site)
+    case (select_site)
       2'd0:    cam_entry = cam_entries[16:0];
       2'd1:    cam_entry = cam_entries[33:17];
       2'd2:    cam_entry = cam_entries[50:34];
@@ -377,25 +433,40 @@ module config_registers
     endcase
   end
 
-  assign log_half     = reg_addr[0] ? log_record[63:32] : log_record[31:0];
+  assign log_half    = select_lane[0] ? log_record[63:32] : log_record[31:0];
+  assign memory_done = memory_pending && memory_ack;
 
+  // Every source is a register at its unit, so the gather register takes the
+  // long wires and the answer register sees only local flops. A read is
+  // answered one cycle after its data is gathered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= 32'd0;
+      gather_valid <= 1'b0;
+      gather_word  <= 32'd0;
+      local_ready  <= 1'b0;
+      reg_ack      <= 1'b0;
+      reg_rdata    <= 32'd0;
     end else begin
-      reg_ack <= local_pending || (memory_pending && memory_ack) || cam_sample;
+      gather_valid <= memory_done || cam_ready;
+      local_ready  <= local_pending;
+      reg_ack      <= local_ready || gather_valid;
 
-      if (local_pending) begin
+      if (memory_done || cam_ready) begin
+        if (select_program) begin
+          gather_word <= program_half;
+        end else if (select_map) begin
+          gather_word <= map_word;
+        end else if (select_log) begin
+          gather_word <= log_half;
+        end else begin
+          gather_word <= {15'd0, cam_entry};
+        end
+      end
+
+      if (local_ready) begin
         reg_rdata <= register_value;
-      end else if (cam_sample) begin
-        reg_rdata <= {15'd0, cam_entry};
-      end else if (prog_ack) begin
-        reg_rdata <= program_half;
-      end else if (|map_ack) begin
-        reg_rdata <= map_word;
-      end else if (|log_ack) begin
-        reg_rdata <= log_half;
+      end else if (gather_valid) begin
+        reg_rdata <= gather_word;
       end
     end
   end

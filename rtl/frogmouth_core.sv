@@ -40,7 +40,16 @@ module frogmouth_core
   input  logic [3:0]  site_rb_n
 );
 
-  logic          core_rst_n;
+  // core resets, one released beside each unit
+  logic          sequencer_rst_n;
+  logic          crossbar_rst_n;
+  logic          scheduler_rst_n;
+  logic [3:0]    site_rst_n;
+  logic [3:0]    logger_rst_n;
+  logic          spi_core_rst_n;
+  logic          config_rst_n;
+  logic          mbist_rst_n;
+
   logic          test_mode;
   logic          scan_shift;
 
@@ -139,11 +148,14 @@ module frogmouth_core
   // Reset and bus phase
   // ==========================================================================
 
-  reset_sync u_reset (
+  reset_sync #(
+    .UNITS (14)
+  ) u_reset (
     .clk        (clk),
     .rst_n_pad  (rst_n),
     .test_mode  (test_mode),
-    .rst_n_core (core_rst_n)
+    .rst_n_unit ({mbist_rst_n, config_rst_n, spi_core_rst_n, logger_rst_n, site_rst_n,
+                  scheduler_rst_n, crossbar_rst_n, sequencer_rst_n})
   );
 
   // The core reset ends at E2 and these flops first toggle at E3, so they
@@ -153,11 +165,13 @@ module frogmouth_core
   (* keep *)
   logic [3:0] bus_edge;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      bus_edge <= 4'b0000;
-    end else begin
-      bus_edge <= ~bus_edge;
+  for (genvar site = 0; site < 4; site++) begin : g_bus_edge
+    always_ff @(posedge clk or negedge site_rst_n[site]) begin
+      if (!site_rst_n[site]) begin
+        bus_edge[site] <= 1'b0;
+      end else begin
+        bus_edge[site] <= ~bus_edge[site];
+      end
     end
   end
 
@@ -167,7 +181,7 @@ module frogmouth_core
 
   sequencer u_sequencer (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (sequencer_rst_n),
     .start        (seq_start),
     .start_pc     (start_pc),
     .halt         (seq_halt),
@@ -189,18 +203,19 @@ module frogmouth_core
   );
 
   broadcast_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .stall      (stall),
-    .op_valid   (op_valid),
-    .op         (op),
-    .site_valid (site_valid),
-    .site_op    (site_op)
+    .clk         (clk),
+    .rst_n       (crossbar_rst_n),
+    .stage_rst_n (site_rst_n),
+    .stall       (stall),
+    .op_valid    (op_valid),
+    .op          (op),
+    .site_valid  (site_valid),
+    .site_op     (site_op)
   );
 
   reconvergence_scheduler u_scheduler (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (scheduler_rst_n),
     .fifo_levels (fifo_levels),
     .stall       (stall)
   );
@@ -213,7 +228,7 @@ module frogmouth_core
     .CAM_DEPTH (CAM_DEPTH)
   ) u_site0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (site_rst_n[0]),
     .site_id         (2'd0),
     .bus_edge        (bus_edge[0]),
     .op_valid        (site_valid[0]),
@@ -265,7 +280,7 @@ module frogmouth_core
     .CAM_DEPTH (CAM_DEPTH)
   ) u_site1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (site_rst_n[1]),
     .site_id         (2'd1),
     .bus_edge        (bus_edge[1]),
     .op_valid        (site_valid[1]),
@@ -317,7 +332,7 @@ module frogmouth_core
     .CAM_DEPTH (CAM_DEPTH)
   ) u_site2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (site_rst_n[2]),
     .site_id         (2'd2),
     .bus_edge        (bus_edge[2]),
     .op_valid        (site_valid[2]),
@@ -369,7 +384,7 @@ module frogmouth_core
     .CAM_DEPTH (CAM_DEPTH)
   ) u_site3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (site_rst_n[3]),
     .site_id         (2'd3),
     .bus_edge        (bus_edge[3]),
     .op_valid        (site_valid[3]),
@@ -423,7 +438,7 @@ module frogmouth_core
 
   fail_logger u_logger0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logger_rst_n[0]),
     .rec_valid      (rec_valid[0]),
     .rec_data       (rec_data[63:0]),
     .clear          (log_clear),
@@ -444,7 +459,7 @@ module frogmouth_core
 
   fail_logger u_logger1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logger_rst_n[1]),
     .rec_valid      (rec_valid[1]),
     .rec_data       (rec_data[127:64]),
     .clear          (log_clear),
@@ -465,7 +480,7 @@ module frogmouth_core
 
   fail_logger u_logger2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logger_rst_n[2]),
     .rec_valid      (rec_valid[2]),
     .rec_data       (rec_data[191:128]),
     .clear          (log_clear),
@@ -486,7 +501,7 @@ module frogmouth_core
 
   fail_logger u_logger3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logger_rst_n[3]),
     .rec_valid      (rec_valid[3]),
     .rec_data       (rec_data[255:192]),
     .clear          (log_clear),
@@ -519,7 +534,7 @@ module frogmouth_core
     .spi_miso    (spi_miso),
     .spi_miso_oe (spi_miso_oe),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (spi_core_rst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -530,7 +545,7 @@ module frogmouth_core
 
   config_registers u_config (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (config_rst_n),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -592,7 +607,7 @@ module frogmouth_core
 
   mbist_controller u_mbist (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (mbist_rst_n),
     .request_tck (mbist_request),
     .seq_running (seq_running),
     .fifo_empty  (empty),
