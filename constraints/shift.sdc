@@ -19,5 +19,11 @@ source [file join $constraint_dir common.sdc]
 
 set test_mode_pin [get_pins u_core.u_tap.test_mode*/Q]
 
-# Shift runs in test mode, and scan_en stays timed as an input at this clock.
+# Shift runs in test mode. scan_en is left free, so that its fan-out to
+# every scan flop is timed at the shift clock, where the tester moves it.
+# While scan_en is high the flops take SCD, and no functional path into a D
+# pin can move. No case analysis can say so, since the kit's scan flops check
+# D against the clock without a condition on SCE. Those paths, among them
+# the SCK-to-core crossings, are therefore timed here and get hold repair
+# in every stage from the clock tree on.
 set_case_analysis 1 $test_mode_pin

@@ -12,6 +12,29 @@ export CTS_INPUT ?= stitch
 # Each stage after the tree sources the constraints again with the tree built
 export TIMING_SDC ?= $(SDC_FILE)
 
+# From the tree on, every stage times and repairs all five modes at the slow
+# and fast corners. The first mode names the main scenes (slow, fast).
+export TIMING_MODES   ?= func shift capture mbist jtag
+export CONSTRAINT_DIR ?= $(CURDIR)/constraints
+MODE_SDCS := $(foreach mode,$(TIMING_MODES),constraints/$(mode).sdc) constraints/common.sdc
+
+# Capacitance of the extracted wires and of the layer table at each corner,
+# against the kit's nominal rules, as sign-off scales them
+export RC_CORNER_SCALES ?= slow 1.12 fast 0.88
+export RCX_RULES        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Scripts that every timed stage reads
+TIMING_SCRIPTS := flow/open.tcl flow/figures.tcl flow/layer_rc.tcl
+
+# Repair margins. The estimate on global routes reads setup about 0.3 ns
+# better than the extraction of the detailed routes (runs/rc_correlation.rst),
+# which sets the route stage's margin, and detailed routing starts only
+# once register setup is met on that estimate.
+export CTS_SETUP_MARGIN   ?= 0.05
+export CTS_HOLD_MARGIN    ?= 0.05
+export ROUTE_SETUP_MARGIN ?= 0.3
+export ROUTE_SETUP_GATE   ?= 0.0
+
 # Global routing capacity taken off each layer. With 0.65 on Metal2, 0.5 on
 # Metal3 and 0.15 above, the nets that cross the program SRAM in the middle
 # of the die overflowed Metal4 and Metal5 (1,091 edges). These values route
@@ -42,13 +65,13 @@ export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 # The ECO stage gives each pin that misses hold by its margin a delay cell.
 # Cell delays, slow and fast, are the kit's into the smallest load.
-export ECO_HOLD_MARGIN  ?= 0.03
+export ECO_HOLD_MARGIN   ?= 0.03
 export ROUTE_HOLD_MARGIN ?= 0.08
-export ECO_SETUP_MARGIN ?= 0.05
-# The rounds' detailed routing stops with DRT-1010 on two nets by the east
-# pads (run R7's record), so the stage runs with none until that is mended;
-# ECO_ROUNDS=3 runs them.
-export ECO_ROUNDS       ?= 0
+export ECO_SETUP_MARGIN  ?= 0.05
+
+# Each ECO round repairs on the extracted wires of the last and routes the
+# changed nets again. The stage ends after a round that changes nothing.
+export ECO_ROUNDS        ?= 3
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
                            sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
 
@@ -68,12 +91,16 @@ gds:   $(FLOW_BUILD)/final.gds
 # Stamps
 # ==============================================================================
 
-$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/figures.tcl FORCE
-	$(call content_stamp,$(CTS_INPUT) $(TIMING_SDC))
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/cts_repair.tcl \
+                         $(TIMING_SCRIPTS) $(MODE_SDCS) FORCE
+	$(call content_stamp,$(CTS_INPUT) $(TIMING_SDC) $(TIMING_MODES) $(RC_CORNER_SCALES) \
+	  $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cells.tcl FORCE
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cells.tcl \
+                           flow/extract.tcl flow/timing.tcl FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_REGION_ADJUSTMENTS) \
-	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS))
+	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SETUP_GATE) \
+	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS))
@@ -88,11 +115,48 @@ $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow/fill.py FORCE
 # Stages
 # ==============================================================================
 
-# The stage scripts run through the common rule for databases
-$(FLOW_BUILD)/cts.odb:   | $(FLOW_BUILD)/$(CTS_INPUT).odb
-$(FLOW_BUILD)/route.odb: | $(FLOW_BUILD)/cts.odb
-$(FLOW_BUILD)/eco.odb:   | $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/final.odb: | $(FLOW_BUILD)/eco.odb
+# A routed stage saves its database, and its wires are then extracted in a
+# session of their own (flow/extract.tcl), one SPEF a corner, from which
+# flow/timing.tcl writes the stage's figures.
+run_stage = $(call timed,$(1)) $(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 \
+              || { tail -30 $(LOGS)/$(1).log; exit 1; }
+extract   = EXTRACT_DB=$(FLOW_BUILD)/$(1).odb EXTRACT_PREFIX=$(FLOW_BUILD)/$(1) \
+              $(call run_stage,extract-$(1),extract)
+report    = TIMING_STAGE=$(1) $(call run_stage,timing-$(1),timing)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp | $(FLOW_BUILD)/$(CTS_INPUT).odb
+	@mkdir -p $(LOGS)
+	$(call run_stage,cts,cts)
+	$(call run_stage,cts_repair,cts_repair)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.stamp | $(FLOW_BUILD)/cts.odb
+	@mkdir -p $(LOGS)
+	$(call run_stage,route,route)
+	$(call extract,route)
+	$(call report,route)
+
+# The rounds' databases are eco_1, eco_2 and so on, each extracted for the
+# next. eco.odb is the last one that changed something.
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.stamp | $(FLOW_BUILD)/route.odb
+	@mkdir -p $(LOGS)
+	rm -f $(FLOW_BUILD)/eco_[0-9]*
+	input=route; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  output=eco_$$round; \
+	  ECO_ROUND=$$round ECO_INPUT=$$input ECO_OUTPUT=$$output $(call run_stage,$$output,eco); \
+	  if [ -e $(FLOW_BUILD)/$$output.done ]; then break; fi; \
+	  $(call extract,$$output); \
+	  input=$$output; \
+	done; \
+	for corner in $(CORNERS); do cp $(FLOW_BUILD)/$$input.$$corner.spef $(FLOW_BUILD)/eco.$$corner.spef; done; \
+	cp $(FLOW_BUILD)/$$input.odb $@
+	$(call report,eco)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.stamp | $(FLOW_BUILD)/eco.odb
+	@mkdir -p $(LOGS)
+	$(call run_stage,final,final)
+	$(call extract,final)
+	$(call report,final)
 
 # The final stage writes its DEF and netlist right after the database
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;

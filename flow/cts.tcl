@@ -272,41 +272,4 @@ while {true} {
 }
 
 stage_report cts_tree
-
-# ==============================================================================
-# Timing repair
-# ==============================================================================
-
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-global_connect
-check_supply_pins
-
-estimate_parasitics -placement
-stage_report cts
-
-# ==============================================================================
-# Port register window
-# ==============================================================================
-
-# The reset synchronizer and the DQ input registers meet their port budgets
-# only through the latency of the tree, so the stage stops if the tree has
-# moved them out of that window.
-set window [list \
-  "rst_n recovery" [worst_slack -scenes slow -path_delay max -from [get_ports rst_n] -to [get_pins u_core.u_reset.stage*/RESET_B]] \
-  "rst_n removal"  [worst_slack -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins u_core.u_reset.stage*/RESET_B]] \
-  "DQ setup"       [worst_slack -scenes slow -path_delay max -from [get_ports site*_dq*] -to [get_pins u_core.u_site*.u_port.received*/D]] \
-  "DQ hold"        [worst_slack -scenes fast -path_delay min -from [get_ports site*_dq*] -to [get_pins u_core.u_site*.u_port.received*/D]]]
-foreach {check slack} $window {
-  if {$slack < 0.0} {
-    write_db $::env(FLOW_BUILD)/cts_failed.odb
-    error "$check misses by $slack ns, so the port registers' clock latency must move"
-  }
-}
-
-save_stage cts
+save_stage cts_tree

@@ -119,7 +119,7 @@ proc stage_report {stage} {
     lassign [latency_spread [clock_latencies clk $scene]] mean low high
     lappend figures "clk latency, $scene"    [format "%.3f ns (%.3f to %.3f)" $mean $low $high]
     lappend figures "clk skew, $scene"       [format "%.3f ns" [expr {$high - $low}]]
-    foreach {name pins} {"reset sync" u_core.u_reset.stage*/CLK "DQ registers" u_core.u_site*.u_port.received*/CLK
+    foreach {name pins} {"reset sync" u_core.u_reset.stage1*/CLK "DQ registers" u_core.u_site*.u_port.received*/CLK
                          "SRAM" u_core.*.u_ram/*CLK} {
       set latencies [clock_latencies clk $scene [get_pins $pins]]
       lassign [latency_spread $latencies] group_mean group_low group_high
@@ -129,6 +129,12 @@ proc stage_report {stage} {
   foreach clock {spi_sck tap_tck} {
     lassign [latency_spread [clock_latencies $clock slow]] mean low high
     lappend figures "$clock latency, slow"   [format "%.3f ns (%.3f to %.3f)" $mean $low $high]
+  }
+
+  if {[llength [get_scenes]] > 2} {
+    foreach {scene setup hold} [scene_slacks] {
+      lappend figures "WNS setup / hold, $scene" [format "%.3f / %.3f ns" $setup $hold]
+    }
   }
 
   set areas [cell_areas]

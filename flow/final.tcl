@@ -6,8 +6,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 
 set ::clock_tree_built 1
-open_stage eco
-set_propagated_clock [all_clocks]
+open_scenes eco
 
 # ==============================================================================
 # Filler cells
@@ -23,15 +22,8 @@ check_supply_pins
 # Views
 # ==============================================================================
 
-# Extraction drops the router's patches, so the database and the DEF are
-# written first.
+# The wires are extracted from the saved database in a session of their
+# own, since extraction drops the router's patches.
 save_stage final
 write_def $::env(FLOW_BUILD)/final.def
 write_verilog -remove_cells [concat bondpad_70x70 $::env(FINAL_FILL_CELLS)] $::env(FLOW_BUILD)/final.v
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_BUILD)/final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/final.spef
-}
-stage_report final

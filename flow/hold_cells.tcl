@@ -12,8 +12,16 @@ foreach {name slow fast} $::env(ECO_DELAY_CELLS) {
   lappend delay_cells [list $name $slow $fast]
 }
 
+# Scenes of one corner, in every mode
+proc corner_scenes {corner} {
+  lmap scene [get_scenes] {
+    if {[lindex [split $scene _] end] ne $corner} continue
+    set scene
+  }
+}
+
 proc pin_setup_slack {pin} {
-  set path [lindex [find_timing_paths -to $pin -scenes slow -path_delay max \
+  set path [lindex [find_timing_paths -to $pin -scenes [corner_scenes slow] -path_delay max \
                       -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path eq ""} {
     return 1e9
@@ -31,7 +39,7 @@ proc instance_masters {} {
 
 # The SRAMs' hold time is 0.8 ns at the slow corner and half that at the
 # fast one, so a short path into an SRAM can miss hold at the slow corner
-# alone, where repair_timing, which sizes its buffers at the fast corner,
+# alone, in any mode, where repair_timing, which sizes its buffers at the fast corner,
 # leaves it. Each pin that misses at either corner gets a delay cell of its
 # own ahead of it, the shortest that covers the miss with 0.02 ns to spare,
 # provided the pin's setup slack at the slow corner keeps the margin. Pins
@@ -40,7 +48,7 @@ proc insert_hold_cells {round} {
   global hold_margin setup_margin delay_cells
   set misses [dict create]
   foreach scene {slow fast} {
-    foreach path [find_timing_paths -scenes $scene -path_delay min -sort_by_slack \
+    foreach path [find_timing_paths -scenes [corner_scenes $scene] -path_delay min -sort_by_slack \
                     -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
       set pin  [get_property $path endpoint]
       set name [get_full_name $pin]

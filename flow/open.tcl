@@ -16,6 +16,98 @@ proc open_stage {name} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# ==============================================================================
+# Scenes of every mode
+# ==============================================================================
+
+# Stages from the clock tree on are timed in every mode at the slow and fast
+# corners. Scene names are the corner's for the main mode (slow, fast) and
+# MODE_CORNER for the others. A mode's constraints and its propagated clocks
+# must come in one read_sdc, since this timer files a later read under the
+# last mode created, so each mode is read through a short wrapper.
+proc scene_name {mode corner} {
+  expr {$mode eq [lindex $::env(TIMING_MODES) 0] ? $corner : "${mode}_$corner"}
+}
+
+proc open_scenes {name {parasitics ""}} {
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty $lib
+    }
+  }
+  read_db $::env(FLOW_BUILD)/$name.odb
+
+  # Extracted wires, one SPEF for each corner
+  if {$parasitics ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -name ${corner}_rc $::env(FLOW_BUILD)/$parasitics.$corner.spef
+    }
+  }
+
+  set wrappers $::env(FLOW_BUILD)/sdc
+  file mkdir $wrappers
+  set ::sdc_messages ""
+  foreach mode $::env(TIMING_MODES) {
+    set wrapper [open $wrappers/$mode.sdc w]
+    puts $wrapper "source $::env(CONSTRAINT_DIR)/$mode.sdc"
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      puts $wrapper "set_propagated_clock \[all_clocks\]"
+    }
+    close $wrapper
+    tee -variable messages [list read_sdc -mode $mode $wrappers/$mode.sdc]
+    append ::sdc_messages $messages
+  }
+  foreach mode $::env(TIMING_MODES) {
+    foreach corner $::env(CORNERS) {
+      set spef [expr {$parasitics eq "" ? {} : [list -spef ${corner}_rc]}]
+      define_scene [scene_name $mode $corner] -mode $mode \
+        -liberty $::env([string toupper $corner]_LIB_FILES) {*}$spef
+    }
+  }
+  apply_layer_rc
+}
+
+# The fitted table holds typical values. Each scene takes them with its
+# corner's capacitance scale, as the extraction is scaled for that corner.
+proc record_rc {command args} {
+  lappend ::layer_rc [list $command $args]
+}
+
+proc apply_layer_rc {} {
+  set ::layer_rc {}
+  set table [interp create]
+  foreach command {set_layer_rc set_wire_rc} {
+    $table alias $command record_rc $command
+  }
+  $table eval [list source $::env(FLOW_DIR)/layer_rc.tcl]
+  interp delete $table
+
+  foreach mode $::env(TIMING_MODES) {
+    foreach {corner scale} $::env(RC_CORNER_SCALES) {
+      foreach entry $::layer_rc {
+        lassign $entry command arguments
+        set at [lsearch -exact $arguments -capacitance]
+        if {$at >= 0} {
+          set value [lindex $arguments [expr {$at + 1}]]
+          lset arguments [expr {$at + 1}] [expr {$value * $scale}]
+        }
+        $command {*}$arguments -corner [scene_name $mode $corner]
+      }
+    }
+  }
+}
+
+# Setup and hold WNS of every scene in ns, as name, setup, hold
+proc scene_slacks {} {
+  set figures {}
+  foreach name [get_scenes] {
+    set scene [sta::find_scene $name]
+    lappend figures $name [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+  }
+  return $figures
+}
+
 proc save_stage {name} {
   write_db $::env(FLOW_BUILD)/$name.odb
 }

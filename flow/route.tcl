@@ -7,8 +7,7 @@ source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 
 set ::clock_tree_built 1
-open_stage cts
-set_propagated_clock [all_clocks]
+open_scenes cts
 
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -138,9 +137,11 @@ if {[marker_count $reports/route_congestion.rpt] > 0} {
 # Repair on global routes
 # ==============================================================================
 
-# Setup reads worse on global routes than on placement, so the worst paths
-# are repaired here with the routes kept up to date. Hold buffers and their
-# legalization move wires again, so setup is repaired once more after them.
+# The fitted layer table reads setup on global routes about 0.3 ns better
+# than the extracted detailed routes (runs/rc_correlation.rst), so setup is
+# repaired here with that margin, in every scene, with the routes kept up to
+# date. Hold buffers and their legalization move wires again, so setup is
+# repaired once more after them.
 global_route -start_incremental
 repair_design
 detailed_placement
@@ -150,9 +151,9 @@ foreach pass {setup hold setup} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   if {$pass eq "setup"} {
-    repair_timing -setup -setup_margin 0.0 -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
   } else {
-    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 10
+    repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 10
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
@@ -160,9 +161,8 @@ foreach pass {setup hold setup} {
 
 # SRAM inputs can miss hold at the slow corner alone (run R1), which the
 # hold repair above leaves. They get delay cells here, on global routes, so
-# that no second detailed routing is needed for them.
-# The margin is wider than the ECO stage's, since extraction of the
-# detailed routes can move hold either way.
+# that no second detailed routing is needed for them. The margin is wider
+# than the ECO stage's, since extraction can move hold either way.
 set hold_margin $::env(ROUTE_HOLD_MARGIN)
 estimate_parasitics -global_routing
 global_route -start_incremental
@@ -173,14 +173,17 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 stage_report route_repair
 
-# Detailed routing takes most of the run, so it starts only on timing that
-# is nearly met. Global routes read setup about 0.6 ns pessimistic on this
-# kit, which sets the bound. Port paths that rest on constraints are left to
-# the report.
+# Detailed routing takes most of the run, so it starts only on register
+# timing that is met on the estimate, which reads about 0.3 ns better than
+# extraction. The ECO stage closes the rest on the extracted wires. Port
+# paths that rest on constraints are left to the report.
 set register_setup [worst_slack -scenes slow -path_delay max -from [all_registers] -to [all_registers]]
-set hold           [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
-set overflow       [marker_count $reports/route_congestion_repair.rpt]
-if {$register_setup < -0.3 || $hold < -0.1 || $overflow > 0} {
+set hold 0.0
+foreach {scene setup scene_hold} [scene_slacks] {
+  set hold [expr {min($hold, $scene_hold)}]
+}
+set overflow [marker_count $reports/route_congestion_repair.rpt]
+if {$register_setup < $::env(ROUTE_SETUP_GATE) || $hold < -0.1 || $overflow > 0} {
   write_db $::env(FLOW_BUILD)/route_global_failed.odb
   error "global routes not ready for detailed routing: register setup $register_setup ns,\
          hold $hold ns, $overflow overflowing edges"
@@ -217,13 +220,6 @@ if {$violations > 0} {
 }
 
 # Extraction drops the router's patches (run R7 read 9,783 minimum-area
-# markers in the saved database), so the database is written first. The
-# timer takes the extracted wires only from a SPEF, read for each corner.
+# markers in a database saved after it), so the stage ends here and the
+# wires are extracted from the saved database in a session of their own.
 save_stage route
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_BUILD)/route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(FLOW_BUILD)/route.spef
-}
-stage_report route
