@@ -124,6 +124,7 @@ include flow/stitch.mk
 include flow/backend.mk
 include flow/pinout.mk
 include flow/signoff.mk
+include flow/views.mk
 include tests/sim.mk
 include constraints/ci.mk
 include model/model.mk
