@@ -27,15 +27,17 @@ final-scan-sim: $(FLOW_BUILD)/final.v $(FINAL_SCAN_REPORT)
 	$(call timed,final-scan-sim) tests/scan/scan_sim.py $^ $(FLOW_BUILD)/scan_sim_final
 
 final-sims: $(FLOW_BUILD)/final.v
-	$(MAKE) --no-print-directory reset-sim mbist-gate-sim SIM_NETLIST=$<
+	$(MAKE) --no-print-directory reset-sim mbist-gate-sim mbist-gate-stuck SIM_NETLIST=$<
 
-# Utilization and outline on the placed database, chain balance, shift,
-# reset and MBIST simulations on the final netlist, core skew and hold
-# buffer area on the final database.
-own-checks: check-floorplan final-scan-report final-scan-sim final-sims clock-skew hold-buffers
+# Utilization and outline on the placed database, chain balance, shift and
+# capture, reset, and MBIST simulations (plain and with one stuck cell in
+# each kind of SRAM) on the final netlist, core skew and hold buffer area on
+# the final database.
+own-checks: check-floorplan final-scan-report final-scan-sim final-sims clock-skew hold-buffers \
+            scan-capture-sim
 
 # Each of the project's checks refused on its kept bad input
-own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad \
+own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad scan-capture-sim-bad \
                 mbist-gate-sim-bad clock-skew-bad hold-buffers-bad
 
 # ==============================================================================

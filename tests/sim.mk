@@ -1,12 +1,21 @@
 # ------------------------------------------------------------------------------
-# sim.mk  Reset and MBIST simulations in Icarus
+# sim.mk  Reset, MBIST and scan capture simulations in Icarus
 # ------------------------------------------------------------------------------
 
 SIM_BUILD   := $(CURDIR)/build/sims
 SIM_NETLIST ?= $(FLOW_BUILD)/stitch.v
 STUCK_SRAM  := u_core.u_site2.u_map.u_ram
 
-.PHONY: reset-sim reset-sim-bad mbist-gate-sim mbist-gate-sim-bad
+.PHONY: reset-sim reset-sim-bad mbist-gate-sim mbist-gate-sim-bad mbist-gate-stuck \
+        scan-order scan-capture-sim scan-capture-sim-bad test-logs
+
+# The layout run that made the netlists, named in the kept logs
+LAYOUT_RUN ?= R7
+
+# Layout run, commit and netlist at the head of a kept log
+run_header = echo "Layout run $(LAYOUT_RUN), commit $$(git rev-parse --short HEAD)$$(test -z \
+  "$$(git status --porcelain -- tests)" || echo ', tests/ with uncommitted changes')"; \
+  echo "Netlist $(1), sha256 $$(sha256sum < $(1) | cut -c1-16)"
 
 # ==============================================================================
 # Four-state reset simulation
@@ -34,8 +43,9 @@ reset-sim-bad: $(SIM_NETLIST)
 
 mbist-gate-sim: $(SIM_NETLIST)
 	@mkdir -p $(LOGS)
-	$(call timed,mbist-gate-sim) tests/mbist_gate/mbist_gate_sim.py --netlist $< \
-	  --work $(SIM_BUILD)/mbist_gate
+	{ $(call run_header,$<); \
+	  $(call timed,mbist-gate-sim) tests/mbist_gate/mbist_gate_sim.py --netlist $< \
+	  --work $(SIM_BUILD)/mbist_gate | grep -v "^MBIST poll"; } | tee $(LOGS)/mbist_gate.log
 
 # Bit 0 of skip map 2's BIST write data tied low must set fail bit 3 alone.
 mbist-gate-sim-bad: $(SIM_NETLIST)
@@ -43,3 +53,71 @@ mbist-gate-sim-bad: $(SIM_NETLIST)
 	! tests/mbist_gate/mbist_gate_sim.py --netlist $< --work $(SIM_BUILD)/mbist_gate_bad \
 	  --stuck-data-bit $(STUCK_SRAM) > $(LOGS)/mbist_gate_sim_bad.log 2>&1
 	grep "MBIST fail bits 0008h" $(LOGS)/mbist_gate_sim_bad.log
+
+# One cell of each kind of SRAM stuck in turn, as instance:word:bit:value. Each
+# run must set the fail bit of that instance and no other.
+STUCK_CELLS := u_core.u_sequencer.u_program.u_ram:300:17:1 \
+               u_core.u_site1.u_map.u_ram:900:5:0 \
+               u_core.u_site3.u_fifo.u_ram:200:30:1 \
+               u_core.u_logger2.u_record.u_ram:77:63:0
+
+mbist-gate-stuck: $(SIM_NETLIST)
+	@mkdir -p $(LOGS)
+	{ $(call run_header,$<); failed=0; \
+	  for cell in $(STUCK_CELLS); do \
+	    $(call timed,mbist-gate-stuck) tests/mbist_gate/mbist_gate_sim.py --netlist $< \
+	      --stuck-cell $$cell --work $(SIM_BUILD)/mbist_stuck_$${cell%%:*} \
+	      | grep -v "^MBIST poll" || failed=1; \
+	  done; exit $$failed; } | tee $(LOGS)/mbist_gate_stuck.log
+
+# ==============================================================================
+# Scan capture on the final netlist
+# ==============================================================================
+
+# The netlists and the chain report are read where they lie, not made, so
+# that no flow stage is rebuilt for a simulation.
+CAPTURE_NETLIST   ?= $(FLOW_BUILD)/final.v
+CAPTURE_DATABASE  ?= $(FLOW_BUILD)/final.odb
+CAPTURE_REFERENCE ?= $(FLOW_BUILD)/synth.v
+CAPTURE_REPORT    ?= $(FLOW_BUILD)/reports/scan_final.txt
+CAPTURE_ORDER     := $(FLOW_BUILD)/reports/scan_order_final.txt
+CAPTURE_PATTERNS  ?= 64
+
+capture_sim = tests/scan/scan_capture_sim.py --netlist $(CAPTURE_NETLIST) \
+  --reference $(CAPTURE_REFERENCE) --chain-report $(CAPTURE_REPORT)
+
+scan-order:
+	@mkdir -p $(dir $(CAPTURE_ORDER))
+	openroad -python -no_init -no_splash -exit tests/scan/chain_order.py $(CAPTURE_DATABASE) \
+	  > $(CAPTURE_ORDER).new || { tail -5 $(CAPTURE_ORDER).new; rm -f $(CAPTURE_ORDER).new; exit 1; }
+	mv -f $(CAPTURE_ORDER).new $(CAPTURE_ORDER)
+
+scan-capture-sim: scan-order
+	@mkdir -p $(LOGS)
+	{ $(call run_header,$(CAPTURE_NETLIST)); \
+	  $(call timed,scan-capture-sim) $(capture_sim) --order $(CAPTURE_ORDER) \
+	  --patterns $(CAPTURE_PATTERNS) --work $(SIM_BUILD)/scan_capture; } \
+	  | tee $(LOGS)/scan_capture.log
+
+# Two neighbours of chain 5 swapped in a copy of the order, and the D pin of
+# chain 3's flop 300 inverted in a copy of the netlist. A swap shows only where
+# the two loaded bits differ, so it gets more patterns. The inverted flop must
+# miss in every pattern and no other flop may.
+scan-capture-sim-bad: scan-order
+	@mkdir -p $(LOGS)
+	tests/cases/scan_order_swap.py $(CAPTURE_ORDER) $(SIM_BUILD)/scan_order_swapped.txt 5 200
+	! $(capture_sim) --order $(SIM_BUILD)/scan_order_swapped.txt --patterns 9 \
+	  --work $(SIM_BUILD)/scan_capture_swapped > $(LOGS)/scan_capture_swapped.log 2>&1
+	grep "FAIL [0-9]* mismatches" $(LOGS)/scan_capture_swapped.log
+	! $(capture_sim) --order $(CAPTURE_ORDER) --invert-capture 3:300 --patterns 3 \
+	  --work $(SIM_BUILD)/scan_capture_inverted > $(LOGS)/scan_capture_inverted.log 2>&1
+	grep "FAIL 3 mismatches" $(LOGS)/scan_capture_inverted.log
+	! grep "^CAPTURE mismatch" $(LOGS)/scan_capture_inverted.log | grep -v "chain 3 position 300 "
+
+# ==============================================================================
+# Kept logs
+# ==============================================================================
+
+test-logs:
+	cp $(LOGS)/scan_capture.log runs/scan_capture.log
+	cat $(LOGS)/mbist_gate.log $(LOGS)/mbist_gate_stuck.log > runs/mbist_gate.log

@@ -93,6 +93,13 @@ module mbist_gate_tb;
     "logger 0", "logger 1", "logger 2", "logger 3"
   };
 
+  // A stuck SRAM cell, when the run asks for one, and the fail bits it expects
+`ifdef STUCK_CELL
+  `include "stuck_cell.svh"
+`else
+  localparam logic [MEMORIES-1:0] EXPECTED_FAIL = '0;
+`endif
+
   // ==========================================================================
   // TAP
   // ==========================================================================
@@ -208,8 +215,9 @@ module mbist_gate_tb;
     end
     $display("MBIST fail bits %04Xh", fail);
     for (int memory = 0; memory < MEMORIES; memory++) begin
-      if (fail[memory] !== 1'b0) begin
-        report($sformatf("fail bit %0d (%s) reads %b", memory, memory_name[memory], fail[memory]));
+      if (fail[memory] !== EXPECTED_FAIL[memory]) begin
+        report($sformatf("fail bit %0d (%s) reads %b, expected %b", memory, memory_name[memory],
+                         fail[memory], EXPECTED_FAIL[memory]));
       end
     end
     $display("MBIST cycles %0d", cycles);
