@@ -133,6 +133,74 @@ dict for {sram iterms} $sram_pins {
 }
 
 # ==============================================================================
+# Registers far from their clock driver
+# ==============================================================================
+
+# Sink clustering can leave a register on an upper level of a tree, driven
+# from a buffer on the far side of an SRAM (run R7: two crossbar flops 230 um
+# below a level-8 buffer at the program SRAM's top edge, whose wire went
+# round the SRAM, with 256 ps of clock slew at the typical corner against
+# 150 ps). A register whose clock driver is over 100 um away with an SRAM
+# between them gets a buffer of its own beside it.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# True where the box spanned by two points overlaps an SRAM
+proc across_sram {x0 y0 x1 y1} {
+  foreach box $::sram_boxes {
+    lassign $box left bottom right top
+    if {min($x0, $x1) < $right && max($x0, $x1) > $left && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set far_loads [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net    [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [[$iterm getInst] getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > 100 * $um && [across_sram $driver_x $driver_y $x $y]} {
+    dict lappend far_loads [$net getName] [list $iterm $pin]
+  }
+}
+
+estimate_parasitics -placement
+set near_buffers 0
+dict for {net_name loads} $far_loads {
+  set sum_x 0
+  set sum_y 0
+  set pins  {}
+  foreach load $loads {
+    lassign $load iterm pin
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins $pin
+  }
+  set x [expr {double($sum_x) / [llength $loads] / $um}]
+  set y [expr {double($sum_y) / [llength $loads] / $um}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins $pins \
+    -location [list $x $y] -buffer_name clkbuf_near_$near_buffers -net_name clknet_near_$near_buffers
+  puts "cts: [llength $loads] registers on $net_name get clkbuf_near_$near_buffers"
+  incr near_buffers
+}
+
+# ==============================================================================
 # TCK root
 # ==============================================================================
 

@@ -99,6 +99,38 @@ foreach inst $changed {
     }
   }
 }
+# A wire with a diagonal segment stops the router (DRT-1010, seen in the
+# first trial of these rounds on R7). Any net left with one is routed again
+# from its guide.
+proc crooked_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+          lappend found $net
+          break
+        }
+        set last $point
+      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set last {}
+      }
+    }
+  }
+  return $found
+}
+foreach net [crooked_nets] {
+  puts "eco: [$net getName] has a diagonal wire and is routed again"
+  dict set nets [$net getName] $net
+}
 puts "eco: round $round, [llength $changed] cells changed, [dict size $nets] nets routed again"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
