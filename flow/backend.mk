@@ -108,7 +108,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))
 
-$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow/fill.py FORCE
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.stamp flow/notches.py flow/fill.py FORCE
 	$(call content_stamp)
 
 # ==============================================================================
@@ -163,7 +163,7 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
 # KLayout finds the LEFs from the DEF's folder, so the technology file is
 # written there. The DEF and the cell views are merged with the kit's seal
-# ring, then fill is drawn in the top cell.
+# ring, notches inside nets are closed, then fill is drawn in the top cell.
 GDS_WORK := $(FLOW_BUILD)/gds
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp | $(FLOW_BUILD)/final.def
@@ -183,7 +183,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp | $(FLOW_BUILD)/final.def
 	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/merge.log 2>&1 \
 	  || { tail -20 $(LOGS)/merge.log; exit 1; }
-	$(call timed,fill) klayout -zz -r flow/fill.py -rd source=$(GDS_WORK)/merged.gds \
+	$(call timed,notches) klayout -zz -r flow/notches.py -rd source=$(GDS_WORK)/merged.gds \
+	  -rd target=$(GDS_WORK)/patched.gds > $(LOGS)/notches.log 2>&1 \
+	  || { tail -20 $(LOGS)/notches.log; exit 1; }
+	$(call timed,fill) klayout -zz -r flow/fill.py -rd source=$(GDS_WORK)/patched.gds \
 	  -rd target=$(GDS_WORK)/filled.gds -rd top=$(DESIGN_NAME) > $(LOGS)/fill.log 2>&1 \
 	  || { tail -20 $(LOGS)/fill.log; exit 1; }
 	mv -f $(GDS_WORK)/filled.gds $@

@@ -68,6 +68,20 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $diodes diodes at SRAM pins and the gates they drive"
+
+# The SRAM abstracts block all their Metal1, and the router keeps 0.18 um
+# from a blockage, but the rail along an SRAM's edge needs 0.22 um (M1.e:
+# four markers in run R7, on wires run along the FIFO SRAMs' edges). A
+# Metal1 blockage 0.1 um wider than each SRAM keeps routed Metal1 clear.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set widen  [expr {int(0.1 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $widen}] [expr {[$box yMin] - $widen}] \
+      [expr {[$box xMax] + $widen}] [expr {[$box yMax] + $widen}]
+  }
+}
 detailed_placement
 check_placement -verbose
 global_connect
