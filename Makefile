@@ -50,7 +50,8 @@ $(FLOW_BUILD)/synth.stamp: $(VERILOG_FILES) $(wildcard $(dir $(SDC_FILE))*.sdc) 
                            flow/config.mk FORCE
 	$(call content_stamp,$(VERILOG_FILES) $(SDC_FILE))
 
-$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp flow/floorplan.tcl flow/open.tcl FORCE
+$(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.stamp flow/floorplan.tcl flow/open.tcl \
+                             flow/layer_rc.tcl FORCE
 	$(call content_stamp)
 
 $(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/floorplan.stamp flow/scan.tcl FORCE

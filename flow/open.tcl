@@ -13,7 +13,7 @@ proc open_stage {name} {
 
   # Kept for the check that every constraint matches an object
   tee -variable ::sdc_messages [list read_sdc $::env(SDC_FILE)]
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FLOW_DIR)/layer_rc.tcl
 }
 
 # ==============================================================================

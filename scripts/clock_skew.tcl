@@ -16,7 +16,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $database
 read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_DIR)/layer_rc.tcl
 
 # Clock nets get parasitics only once their clocks are propagated
 set_propagated_clock [all_clocks]
@@ -33,11 +33,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-# Extraction fills the database, and the timer takes the wires only from a
-# SPEF, so the extraction is written out and read back for each corner.
-if {$wired > $nets / 2} {
+# A routed stage leaves one SPEF a corner beside its database, extracted
+# in a session of its own. Without them the wires are extracted here.
+set prefix [file rootname $database]
+if {$wired > $nets / 2 && [file exists $prefix.slow.spef]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $prefix.$corner.spef
+  }
+} elseif {$wired > $nets / 2} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $database].skew.spef
+  set spef $prefix.skew.spef
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
