@@ -78,7 +78,8 @@
       "+test=watermarks",
       "+test=skip",
       "+test=cam_logger",
-      "+test=timeout"
+      "+test=timeout",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

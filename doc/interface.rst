@@ -102,11 +102,15 @@ The core reset selects which ``clk`` edges are bus-cycle edges. Let E0 be a
 bus-cycle edge of the pin electronics at which ``rst_n`` is released, rising at
 the pin between 2 and 10 ns after E0, and let E1, E2 and so on be the
 following ``clk`` edges. The first flip-flop of the reset synchronizer samples
-the release at E1, and the second at E2, which ends the core reset. The first
+the release at E1, and the second stage of every unit at E2, which ends the
+core reset. The first
 bus cycle of the chip then starts at E4, 40 ns after E0: port outputs change
 only just after E4, E6, E8 and so on, and port inputs are sampled at those
 edges. The release is timed as an ordinary single-cycle input, without an
 exception, so that static timing proves that E1 is the edge that samples it.
+With the test-mode bit set, the synchronizer is bypassed and ``rst_n`` resets
+the core directly. The bus-edge flops then first toggle at E1, so port
+outputs change only just after E2, E4 and so on.
 
 2.2 Signals in a bus cycle
 --------------------------

@@ -795,7 +795,71 @@ module frogmouth_tb;
     read_status(status);
     if (status[STATUS_MBIST])
       fail("mbist", "STATUS.MBIST set after the core reset");
+
+    // A reset in the first element stops every memory on the same word. The
+    // reset falls in the low half of the clock, so a macro that took its BIST
+    // edge early would show one word more.
+    for (int i = 0; i < MARCH_WINDOW; i++) begin
+      spi_write(MEM_PROGRAM + 16'(2 * (MARCH_WINDOW_BASE + i)), 32'hFFFF_FFFF);
+      spi_write(MEM_PROGRAM + 16'(2 * (MARCH_WINDOW_BASE + i) + 1), 32'hFFFF_FFFF);
+      for (int k = 0; k < 4; k++)
+        spi_write(MEM_SKIP_MAP + 16'h400 * 16'(k) + 16'(MARCH_WINDOW_BASE + i), 32'hFFFF_FFFF);
+    end
+    mbist_status(1'b0, value);
+    mbist_status(1'b1, value);
+    repeat (MARCH_STOP_CYCLES) @(posedge clk);
+    #(0.7 * period_ns);
+    core_reset_assert();
+    #50.0;
+    core_reset_release(7.0);
+    check_march_boundary();
+
     run_case("mbist");
+  endtask
+
+  // Window of sweep addresses that the interrupted run reaches in element 0
+  localparam int MARCH_WINDOW      = 12;
+  localparam int MARCH_WINDOW_BASE = 290;
+  localparam int MARCH_STOP_CYCLES = 300;
+
+  // Every memory must hold w0 data below one common word and the preload
+  // from there on.
+  task automatic check_march_boundary();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word;
+    logic [63:0] ones;
+    int          boundary [5];
+    string       name;
+
+    for (int memory = 0; memory < 5; memory++) begin
+      boundary[memory] = -1;
+      name = (memory == 0) ? "PROGRAM" : $sformatf("SKIP_MAP%0d", memory - 1);
+      for (int i = 0; i < MARCH_WINDOW; i++) begin
+        if (memory == 0) begin
+          spi_read(MEM_PROGRAM + 16'(2 * (MARCH_WINDOW_BASE + i)), low);
+          spi_read(MEM_PROGRAM + 16'(2 * (MARCH_WINDOW_BASE + i) + 1), high);
+          word = {high, low};
+          ones = '1;
+        end else begin
+          spi_read(MEM_SKIP_MAP + 16'h400 * 16'(memory - 1) + 16'(MARCH_WINDOW_BASE + i), low);
+          word = 64'(low);
+          ones = 64'h0000_0000_FFFF_FFFF;
+        end
+        if (word == ones && boundary[memory] < 0)
+          boundary[memory] = i;
+        else if (word != (boundary[memory] < 0 ? 64'h0 : ones))
+          fail("mbist", $sformatf("%s word %0d reads %016Xh after the run was stopped",
+                                  name, MARCH_WINDOW_BASE + i, word));
+      end
+      if (boundary[memory] < 1)
+        fail("mbist", $sformatf("%s: the stopped run did not end inside words %0d to %0d",
+                                name, MARCH_WINDOW_BASE, MARCH_WINDOW_BASE + MARCH_WINDOW - 1));
+      else if (boundary[memory] != boundary[0])
+        fail("mbist", $sformatf("%s stopped before word %0d, the program memory before word %0d",
+                                name, MARCH_WINDOW_BASE + boundary[memory], MARCH_WINDOW_BASE + boundary[0]));
+    end
+    note($sformatf("stopped run: memories written up to word %0d", MARCH_WINDOW_BASE + boundary[0] - 1));
   endtask
 
   task automatic test_resets();
@@ -997,6 +1061,60 @@ module frogmouth_tb;
     test_mode_expected = 1'b0;
     core_reset_release(4.0);
     check_reset_registers("after test mode");
+  endtask
+
+  // Capture mode: test mode with scan_en low, in which rst_n resets and
+  // releases every unit directly and the core runs as in function.
+  task automatic test_test_mode();
+    logic [31:0] value;
+    logic [3:0]  captured;
+
+    power_up(4.5);
+    #6.0;
+    tap_trst_n = 1'b1;
+    tap_reset_by_tms();
+    tap_ir(IR_TEST_MODE, captured);
+    tap_dr(32'h1, 1, value);
+    tap_dr(32'h1, 1, value);
+    if (value[0] != 1'b1)
+      fail("test_mode", "test-mode bit did not set");
+
+    // Reset in test mode
+    @(posedge clk);
+    #2.5;
+    core_reset_assert();
+    #40.0;
+    core_reset_release(3.5);
+    check_reset_registers("after a reset in test mode");
+
+    // rst_n in mid-traffic, then a whole run
+    load_case("resets");
+    setup_case(1'b1, 1'b1, 1'b1);
+    start_run();
+    wait (u_site2.din_strobes > 250);
+    @(posedge clk);
+    #6.2;
+    core_reset_assert();
+    #60.0;
+    core_reset_release(8.5);
+    check_reset_registers("after a reset in traffic in test mode");
+    for (int k = 0; k < 4; k++)
+      expect_register(MEM_CAM + 16'h20 * 16'(k), 32'h0, "CAM entry 0 after a reset in test mode");
+    setup_case(1'b1, 1'b0, 1'b0);
+    start_run();
+    wait_done();
+    check_results();
+    note("case resets checked after a reset in traffic");
+
+    // Back to function
+    tap_reset_by_tms();
+    tap_trst_n = 1'b0;
+    @(posedge clk);
+    #2.0;
+    core_reset_assert();
+    #40.0;
+    core_reset_release(5.0);
+    check_reset_registers("after leaving test mode");
   endtask
 
   task automatic check_scan_pads(bit shifting);
@@ -1223,6 +1341,8 @@ module frogmouth_tb;
       test_cam_logger();
     else if (test_name == "timeout")
       test_timeout();
+    else if (test_name == "test_mode")
+      test_test_mode();
     else
       fail("main", {"unknown test ", test_name});
     repeat (10) @(posedge clk);
