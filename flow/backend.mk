@@ -66,6 +66,10 @@ export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 # The ECO stage gives each pin that misses hold by its margin a delay cell.
 # Cell delays, slow and fast, are the kit's into the smallest load.
 export ECO_HOLD_MARGIN   ?= 0.03
+
+# Output slew at the slow corner above which a core clock buffer of the
+# ECO stage's database is made stronger
+export ECO_CLOCK_SLEW    ?= 0.09
 export ROUTE_HOLD_MARGIN ?= 0.08
 export ECO_SETUP_MARGIN  ?= 0.05
 
@@ -103,7 +107,8 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cell
 	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl FORCE
-	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS))
+	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
+	  $(ECO_CLOCK_SLEW))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))
