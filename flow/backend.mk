@@ -74,8 +74,10 @@ export ROUTE_HOLD_MARGIN ?= 0.08
 export ECO_SETUP_MARGIN  ?= 0.05
 
 # Each ECO round repairs on the extracted wires of the last and routes the
-# changed nets again. The stage ends after a round that changes nothing.
+# changed nets again. The stage ends after a round that changes nothing, or
+# one whose routing does not close within its passes.
 export ECO_ROUNDS        ?= 3
+export ECO_ROUTE_PASSES  ?= 24
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
                            sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
 
@@ -108,7 +110,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cell
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
-	  $(ECO_CLOCK_SLEW))
+	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))

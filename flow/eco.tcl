@@ -159,7 +159,7 @@ global_route -end_incremental -congestion_report_file $reports/${output}_congest
 
 set_thread_count $::env(NUM_CORES)
 file delete -force $reports/${output}_drc.rpt
-detailed_route -output_drc $reports/${output}_drc.rpt -verbose 1
+detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 puts "eco: [check_antennas -report_file $reports/${output}_antennas.txt] nets break antenna rules"
 
 set violations 0
@@ -168,9 +168,18 @@ if {[file exists $reports/${output}_drc.rpt]} {
   set violations [regexp -all {violation type} [read $stream]]
   close $stream
 }
+
+# A round whose routing does not close is kept for diagnosis only, and the
+# stage ends on the last clean database (run R9's first round kept 20 Metal4
+# markers through 17 passes).
 if {$violations > 0} {
   write_db $::env(FLOW_BUILD)/${output}_failed.odb
-  error "ECO routing left $violations violations, see $reports/${output}_drc.rpt"
+  puts "eco: round $round left $violations routing violations, see $reports/${output}_drc.rpt;\
+        the round is discarded and the stage ends on $input"
+  file copy -force $::env(FLOW_BUILD)/$input.odb $::env(FLOW_BUILD)/$output.odb
+  set stream [open $::env(FLOW_BUILD)/$output.done w]
+  close $stream
+  exit
 }
 
 save_stage $output
