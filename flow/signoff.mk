@@ -49,6 +49,10 @@ own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad s
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG)
 
+# Both parts run whatever the other gives, and the target fails if either
+# failed.
 signoff: $(FLOW_BUILD)/final.gds
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory signoff-run
+	failed=0; \
+	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	exit $$failed
