@@ -45,9 +45,10 @@ own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad s
 # ==============================================================================
 
 # The command reads the synthesized netlist, the final database and the GDS
-# from build/flow, as signoff/frogmouth.toml names them.
+# from build/flow, as signoff/frogmouth.toml names them, and a full run
+# records its figures in runs/signoff.csv.
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --record
 
 # Both parts run whatever the other gives, and the target fails if either
 # failed.
