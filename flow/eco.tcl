@@ -33,6 +33,23 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 set before [instance_masters]
+
+# Nets of every one-input cell, so that the nets a removed buffer joined
+# can be routed again
+set buffer_nets [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {[llength $nets] == 2} {
+    dict set buffer_nets [$inst getName] $nets
+  }
+}
 set_thread_count 2
 global_route -start_incremental
 
@@ -63,12 +80,14 @@ foreach inst [$block getInsts] {
 puts "eco: round $round, $clock_buffers clock buffers made stronger"
 
 # Slew, capacitance and fan-out first, then setup by sizing and buffering,
-# then hold by delay cells, in every scene. Pin swaps, clones and buffer
-# removal change a net's pins on a cell whose master stays the same, which
-# the rerouting below would not see, so they are left out.
+# then hold by delay cells, in every scene. Pin swaps and clones change a
+# net's pins on a cell whose master stays the same, which the rerouting
+# below would not see, so they are left out. Buffer removal stays in: a
+# delay cell that hold repair put on a DQ pad's net, ahead of both the
+# scan-in flop and the port register, cost R9 0.65 ns of DQ input setup.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -skip_buffer_removal -repair_tns 100
+  -skip_gate_cloning -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
 
@@ -82,7 +101,14 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {![llength $changed]} {
+set removed 0
+dict for {name master} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: round $round, $removed cells removed"
+if {![llength $changed] && $removed == 0} {
   global_route -end_incremental
   puts "eco: round $round changes nothing"
   file copy -force $::env(FLOW_BUILD)/$input.odb $::env(FLOW_BUILD)/$output.odb
@@ -108,8 +134,17 @@ check_placement -verbose
 global_connect
 check_supply_pins
 
+# Only the nets of new buffers and delay cells are routed again from their
+# guides, since their loads moved from one net to another. A net that
+# gained a diode, or whose cell was resized in place, keeps its wires and
+# detailed routing adds the missing connection. Routing the whole of such a
+# net again sent long nets back across the program SRAM, where the rerouted
+# rounds of run R9 kept 20 to 75 shorts against its supply straps.
 set nets [dict create]
 foreach inst $changed {
+  if {[dict exists $before [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -144,6 +179,16 @@ proc crooked_nets {} {
     }
   }
   return $found
+}
+dict for {name connected} $buffer_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net_name $connected {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set nets $net_name $net
+      }
+    }
+  }
 }
 foreach net [crooked_nets] {
   puts "eco: [$net getName] has a diagonal wire and is routed again"

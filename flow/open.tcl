@@ -22,9 +22,11 @@ proc open_stage {name} {
 
 # Stages from the clock tree on are timed in every mode at the slow and fast
 # corners. Scene names are the corner's for the main mode (slow, fast) and
-# MODE_CORNER for the others. A mode's constraints and its propagated clocks
-# must come in one read_sdc, since this timer files a later read under the
-# last mode created, so each mode is read through a short wrapper.
+# MODE_CORNER for the others. This timer files SDC commands under the mode
+# last created, whatever -mode says, and keeps a port's load only for scenes
+# that exist when set_load is read. Each mode is therefore created empty,
+# given its scenes, and only then read in full, through a short wrapper that
+# also propagates its clocks.
 proc scene_name {mode corner} {
   expr {$mode eq [lindex $::env(TIMING_MODES) 0] ? $corner : "${mode}_$corner"}
 }
@@ -46,8 +48,17 @@ proc open_scenes {name {parasitics ""}} {
 
   set wrappers $::env(FLOW_BUILD)/sdc
   file mkdir $wrappers
+  set empty [open $wrappers/empty.sdc w]
+  close $empty
   set ::sdc_messages ""
   foreach mode $::env(TIMING_MODES) {
+    read_sdc -mode $mode $wrappers/empty.sdc
+    foreach corner $::env(CORNERS) {
+      set spef [expr {$parasitics eq "" ? {} : [list -spef ${corner}_rc]}]
+      define_scene [scene_name $mode $corner] -mode $mode \
+        -liberty $::env([string toupper $corner]_LIB_FILES) {*}$spef
+    }
+
     set wrapper [open $wrappers/$mode.sdc w]
     puts $wrapper "source $::env(CONSTRAINT_DIR)/$mode.sdc"
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -56,13 +67,6 @@ proc open_scenes {name {parasitics ""}} {
     close $wrapper
     tee -variable messages [list read_sdc -mode $mode $wrappers/$mode.sdc]
     append ::sdc_messages $messages
-  }
-  foreach mode $::env(TIMING_MODES) {
-    foreach corner $::env(CORNERS) {
-      set spef [expr {$parasitics eq "" ? {} : [list -spef ${corner}_rc]}]
-      define_scene [scene_name $mode $corner] -mode $mode \
-        -liberty $::env([string toupper $corner]_LIB_FILES) {*}$spef
-    }
   }
   apply_layer_rc
 }
