@@ -74,6 +74,9 @@ export DONT_BUFFER_PORTS  = 1
 # ------------------------------------------------------------------------------
 
 export CORE_UTILIZATION  = 56
+
+# Core side in um, fixed at the RTL freeze (run P6); the die follows from it
+export CORE_SIDE         = 2026.08
 export PLACE_DENSITY     = 0.65
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal2

@@ -234,6 +234,56 @@ detailed_placement
 estimate_parasitics -placement
 
 # ==============================================================================
+# Clock fan-out
+# ==============================================================================
+
+# The kit's fan-out limit of 8 holds on clock nets too. The TCK tree, with
+# its 64 sinks in two levels, left its root driving 16 buffers (run R9), so a
+# clock net with more loads is split into groups of at most 8 by position,
+# each behind a buffer of the driver's kind placed among its loads.
+estimate_parasitics -placement
+set split_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads  [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins  {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y iterm
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
+      -load_pins $pins -location [list [expr {double($sum_x) / [llength $group] / $um}] \
+                                       [expr {double($sum_y) / [llength $group] / $um}]] \
+      -buffer_name clkbuf_split_$split_buffers -net_name clknet_split_$split_buffers
+    incr split_buffers
+  }
+  puts "cts: [$net getName] with [llength $loads] loads split in $groups"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ==============================================================================
 # Constraints with the built tree
 # ==============================================================================
 

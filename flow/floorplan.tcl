@@ -115,6 +115,17 @@ while {$side < $row_need} {
   incr side $step
 }
 
+# The outline was fixed at the RTL freeze. Later RTL changes keep that core
+# and take the utilization it gives.
+if {[info exists ::env(CORE_SIDE)] && $::env(CORE_SIDE) ne ""} {
+  set side [expr {round($::env(CORE_SIDE) * $um)}]
+  if {$side % $step || $side < $row_need} {
+    error "CORE_SIDE $::env(CORE_SIDE) um is off the site and row step or too small for the rows"
+  }
+}
+puts [format "floorplan: core side %.2f um, starting utilization %.1f%%" [expr {double($side) / $um}] \
+        [expr {100.0 * ($macro_area + $cell_area) / (double($side) * $side)}]]
+
 # ==============================================================================
 # Die and rows
 # ==============================================================================
