@@ -173,6 +173,29 @@ foreach pass {setup hold setup} {
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
 
+# A core clock net whose driver and loads lie on either side of an SRAM
+# runs round it on the global routes too, and a buf_8 driver then gives a
+# slow edge (run R9: 40 buffers over 0.09 ns at the slow corner on the
+# extracted wires, and 0.72 ns of skew). Those drivers become buf_16 here,
+# before detailed routing, so that no later stage must route a clock net
+# again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf*_clk_in $name] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    continue
+  }
+  if {[get_property [get_pins $name/X] slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
+    replace_cell $name sg13g2_buf_16
+    incr clock_buffers
+  }
+}
+puts "route: $clock_buffers clock buffers made stronger"
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
 # SRAM inputs can miss hold at the slow corner alone (run R1), which the
 # hold repair above leaves. They get delay cells here, on global routes, so
 # that no second detailed routing is needed for them. The margin is wider
