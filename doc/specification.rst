@@ -201,8 +201,10 @@ The die is square and set by the core. The macros total 1.70 mm2
 utilization gives a core of about 4.1 mm2, 2.03 mm on a side. The flow takes
 the side from the synthesized area and rounds it to the nearest whole step of
 rows and sites, as long as the north and south rows fit (1,904 um of macros and
-two 60 um channels, 2,024 um). Run P5 (runs/runs.rst) gave 2,026 um. The
-pad ring adds 320 um a side (70 um seal-ring offset, 70 um bond pad and 180 um
+two 60 um channels, 2,024 um). Run P5 (runs/runs.rst) gave 2,026 um. That
+side was fixed at the RTL freeze (CORE_SIDE in flow/config.mk), so the RTL
+changes of section 9.7, which added 418 flops (6,316 in all), raised the starting
+utilization to 56.9% (run R11) rather than the die. The pad ring adds 320 um a side (70 um seal-ring offset, 70 um bond pad and 180 um
 pad), and a 50 um gap holds two 20 um core rings with their spacing and offset,
 so the die is about 2.77 mm. A side then has about 2.13 mm of pad row for 21
 pads of 80 um.
@@ -272,7 +274,18 @@ are taken off the core clock while the trees are built, and each SRAM then
 gets a buffer of its own beside the nearest leaf buffer, driven from that
 leaf's parent, so that SRAM clocks sit inside the register spread. Delay
 cells between the SCK pad and its tree bring the SCK latency up to the core
-clock's, since both come from one tester clock in scan shift.
+clock's, since both come from one tester clock in scan shift. A register
+whose clock driver lies more than 100 um away on the far side of an SRAM
+gets a buffer beside it, and a clock net with more than eight loads is
+split, since the kit's fan-out limit holds on clock nets too.
+
+From the clock tree on, every stage times and repairs the five modes at the
+slow and fast corners (ten scenes). Wire estimates use a per-layer table
+fitted to the kit's extraction rules (runs/rc_correlation.rst), with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as
+sign-off scales its extraction. A routed stage saves its database first and
+is then extracted in a session of its own, because extraction drops the
+router's patches from the database in memory.
 
 Global routing takes 90% of Metal1, 50% of Metal2, 40% of Metal3 and 5% of
 Metal4 off, and clock nets run on Metal4 and Metal5. Over the program SRAM in
@@ -284,10 +297,14 @@ TopMetal1 taken off, so that part of them pass round the SRAM's ends
 (runs R1, R3 and R5). Diodes are placed at every SRAM input and beside every
 gate that an SRAM output drives, antennas are repaired on the global routes
 with a 50% ratio margin, and SRAM inputs that miss hold at the slow corner,
-where their hold time is 0.8 ns, get delay cells on the global routes. An ECO
-stage on the routed database (flow/eco.tcl) repairs what extraction still
-shows missing, with delay cells and sizing, and routes the changed nets
-again.
+where their hold time is 0.8 ns, get delay cells on the global routes. A core
+clock net that runs round an SRAM leaves its buf_8 driver with a slow edge,
+so such drivers become buf_16 on the global routes before detailed routing.
+An ECO stage on the routed database (flow/eco.tcl) repairs what extraction
+still shows missing, one round a session, with diodes, sizing and delay
+cells, and routes the changed nets again. A round whose detailed routing does
+not close within 24 passes is set aside, and the stage keeps the last clean
+database.
 
 8. Power
 ========

@@ -36,13 +36,23 @@ R5      23c38f0+   route       +0.006 (GR)    0.00 (GR)     -0.003     0        
 R6      723cb51    route       +0.015 (GR)    0.00 (GR)     +0.040     0         0      726,805      r6_route_first_pass.rst
 R7      3b5e25e    GDS         -2.452 (ext)   -117.0 (ext)  -0.134     0         0      726,805      signoff_r7.rst
                                -3.50 (so)                   (slow)
+R9      81b3fc9+   GDS         +0.281 (ext)   0.00 (ext)    +0.011     0         0      760,567      r9_r10_closure.rst
+                               -0.649 (so)    -4.7 (so)     +0.011 so            5 so
+R10     94ac50d    ECO         +0.247 (ext)   0.00 (ext)    -0.013     0         0      760,206      r9_r10_closure.rst
+                   (stopped)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
 run's record lists. R3's and R5's DRC figures are the markers
 left when the second detailed routing, after antenna repair, was stopped.
 R7 is R6's routed database taken through the ECO stage with no rounds
-(``ECO_ROUNDS=0``), the final stage and the GDS. "GR" figures are on
+(``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
+at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then
+committed as 2a6398e), and its final stage and GDS at 8df789a from the routed
+database, its ECO round having stopped. From R9 on, "ext" figures are the
+stage's own extraction scaled as sign-off scales it; R9's and R10's were read
+without the port loads (r9_r10_closure.rst, section 3), and with them R9's
+route reads -0.661 ns. R9's DRC figure is sign-off's marker count. "GR" figures are on
 global-route parasitics, "ext" on the stage's own
 extraction, "signoff" from the sign-off run's extraction at maximum RC.
 Run P2 ran on the working tree between the two commits, with the per-site

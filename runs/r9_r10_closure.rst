@@ -1,0 +1,144 @@
+==========================================================
+Runs R9 and R10: new RTL, ten scenes, fitted wire RC
+==========================================================
+
+Run R9 is the first layout of the RTL changed after the freeze (specification
+section 9.7) with the flow that times all five modes at the slow and fast
+corners from the clock tree on, takes its wire RC from the fitted table of
+runs/rc_correlation.rst, and extracts every routed database in a session of
+its own. It ran synthesis to routing in build/ from commit 81b3fc9, with the
+tree stage's buffers for registers across an SRAM added to flow/cts.tcl as the
+stage started (committed as 2a6398e). Its ECO stage was stopped (below), so
+its final stage and GDS were made from the routed database at commit 8df789a,
+with the fill and notch scripts of that commit. The full sign-off run on R9
+is the sign-off record of this pass.
+
+Run R10 was the same flow from a clean clone (commit 94ac50d, `make signoff`
+in an empty build folder). It was stopped in its ECO stage, because R9's
+sign-off run had by then shown two faults that R10 carried as well (the
+outline and the port loads, below), and run R11 was started on their fixes.
+
+1. What changed against R7
+==========================
+
+The table below sets the figures of R7 against R9. "Flow" is the route or
+final stage's own report on its extracted wires, "sign-off" the full sign-off
+run.
+
+=====================================  ===================  ===================
+Figure                                 R7                   R9
+=====================================  ===================  ===================
+Setup WNS, slow, flow                  -2.452 ns            +0.281 ns (-0.661
+                                                            with port loads)
+Setup WNS, slow, sign-off              -3.50 ns (433)       -0.649 ns (26, DQ
+                                                            inputs)
+Hold WNS, every mode and corner,       -0.104 ns            +0.011 ns
+sign-off
+Recovery, sign-off                     -0.48 ns             met
+Router markers in the saved database   9,783                0
+Antenna nets                           119                  81 (no ECO round)
+DRC markers, sign-off                  about 48,000         5 (M1.e 4,
+                                                            TM2.bR 1)
+Density rules                          36 markers           0
+Clock-pin slew, typical                256 ps               110 ps
+Core skew, own check, slow / fast      0.458 / 0.274 ns     0.716 / 0.339 ns
+Hold buffer area                       1.82%                2.79%
+Die                                    2,766.96 um          2,797.2 um
+=====================================  ===================  ===================
+
+The setup and recovery misses of R7 are gone with the register read
+pipelined at its sources and the reset released from a flop in each unit.
+The flow's figures now follow sign-off's: at the fast corner the route stage
+read +0.011 ns of hold and sign-off +0.0108 ns, and with the port loads
+corrected (section 3) the flow reads -0.661 ns of setup where sign-off reads
+-0.649 ns.
+
+2. ECO rounds that did not close
+================================
+
+The first ECO round on R9's routes put 152 diodes on the 81 antenna nets,
+buffered 80 nets for slew, capacitance and fan-out and added 11 hold cells,
+then routed again the 230 nets on those cells. Detailed routing ran without
+DRT-1010, so the diagonal wires of R7's trial came with extraction in the
+same session, which no stage does now. It did not close:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 24.
+    [INFO DRT-0199]   Number of violations = 20.
+    Viol/Layer      Metal4 To..l1
+    Metal Spacing        4      0
+    Short               14      2
+
+A trial of the same round with 10 passes (build folder of its own) wrote the
+markers: 68 shorts, nearly all between signal nets and VDD or VSS shapes on
+Metal4 and Metal5, most of them along the program SRAM's edges and some at
+the core grid's Metal5 vias, on nets that the round routed again from end to
+end across the SRAM (net5373 from y 1,111 to 1,440 um, for example). Giving the ECO's incremental global route the route stage's box
+over that SRAM made it overflow (GRT-0116). Keeping the wires of nets that
+only gained a diode or a resized cell brought the rerouted nets from 272 to
+140 in that trial, and R10's round, which routed 80 nets again, still held
+346 markers after nine passes. ECO rounds
+therefore route at most 24 passes and are set aside when they do not close,
+and the clock buffers that the round made stronger are now made so on the
+global routes, before detailed routing. Antenna repair on the detailed
+routes stays open.
+
+3. Faults that R9's sign-off run showed
+=======================================
+
+Three faults of the flow came out of R9's sign-off run:
+
+* The die grew to 2,797.2 um (7,824,328 um2, against the goal of 7,700,000
+  um2), because the floorplan sized the core from the larger synthesized
+  area. The core side is now fixed at the freeze (CORE_SIDE 2,026.08 um). The
+  larger ring gap had also taken a TopMetal2 stripe 4.92 um from the core
+  ring, the one TM2.bR marker.
+* The flow's scenes had no port loads: this timer keeps a set_load only for
+  scenes that exist when it is read, and the scenes were defined after the
+  constraints. The flow saw 0.39 pF on a DQ pin where sign-off sees 10.39 pF,
+  so hold repair put a 1.5 ns delay cell on each DQ pad's net, ahead of both
+  the scan-in flop and the port register, and the DQ inputs missed setup by
+  0.65 ns. Each mode is now created, given its scenes and then read.
+* The TCK tree's root drove 16 buffers against the fan-out limit of 8. Clock
+  nets over the limit are now split in the tree stage.
+
+The skew of 0.716 ns at the slow corner comes from core clock nets that run
+round the SRAMs: 40 buf_8 drivers had edges over 0.09 ns. Making them buf_16
+on R9's extracted wires gave 0.564 ns (same wires, sizes changed in memory).
+
+4. Sign-off run on R9
+=====================
+
+``signoff run signoff/frogmouth.toml`` on R9's final database and GDS took
+about 58 minutes on four cores. The verdict was SIGNOFF FAIL with 22 checks
+passed, among them lock, bench, coverage, mutants (27 of 30, control 18 of
+20), gatesim, equiv, crossings, macros, grid, power (123.3 mW), ir (0.91%),
+lvs, corners, parasitics, sdc, constrained and exceptions.
+
+::
+
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.64881 ns, site1_dq[4] to
+                       u_core.u_site1.u_port.received[4]/D; 26 of 14194 endpoints miss
+    OPEN  antenna      81 nets break an antenna rule
+    OPEN  drc          rule/M1.e: 4, rule/TM2.bR: 1
+    FAIL  electrical   slew 25 pins (worst 2.976 ns), capacitance 126 pins
+                       (32 DQ pads at 10.39 pF, the rest mostly internal), fan-out:
+                       clkbuf_0_tap_tck_in 16
+    FAIL  goals        die_area_um2 7.8243e+06 (at most 7.7e+06)
+    FAIL  record       figures moved from R7's record with the RTL change
+    FAIL  routing, clocks   only their R7 pending rows, under which nothing
+                       failed
+
+The M1.e markers came before the Metal1 blockage round the SRAMs, which R9's
+route stage did not have. The routing and clock rows of signoff/pending were
+removed.
+
+5. Not run or not closed
+========================
+
+R10 has no final database, and neither run has the own checks' skew on a
+database with the stronger clock buffers. No ECO round closed, so the
+antenna nets and the internal slew and capacitance misses of R9 have no fix
+in a run yet. Run R11 (commit 1c2abb5, clean clone, `make signoff`) carries
+every fix above and was running when this record was written.
