@@ -9,7 +9,8 @@ selects scan test mode and starts memory BIST. Pins and registers are
 specified in doc/interface.rst. The position and mode use of every pad is
 given in doc/pinout.rst, which scripts/pinout.tcl generates from the final
 database. The figures below come from layout run R7 and its sign-off run
-(runs/signoff_r7.rst) unless another source is named.
+(runs/signoff_r7.rst) unless another source is named, and the open misses
+from run R9.
 
 1. Supplies and pads
 ====================
@@ -263,8 +264,10 @@ because in test mode it bypasses the synchronizer and clears the core flops
 directly. ``spi_cs_n`` stays low, because while it is high the SPI frame flops
 are held in reset. The DQ output enables in capture come from the site port
 registers, which the pattern loads. The TAP stays in Run-Test/Idle throughout.
-On the final netlist of R7 only shift was simulated, and no capture pattern
-was run.
+The capture test (tests/scan) loads all eight chains with random state,
+applies random inputs, pulses ``clk`` and ``spi_sck`` once with ``scan_en``
+low and compares the unload with the synthesized netlist loaded with the same
+state. It passed 64 patterns on the final netlists of R7 and R9.
 
 6. Board timing budgets
 =======================
@@ -301,34 +304,32 @@ doc/specification.rst section 9.5, which is why the TCK edge rate matters.
 7. Open misses
 ==============
 
-The chip is not signed off. The table below lists the misses of layout run R7
-and what each means for integration. The list is updated with the final run.
+The chip is not signed off. The table below lists the misses of the sign-off
+run on layout run R9 (runs/r9_r10_closure.rst) and what each means for
+integration. Run R11 carries the fixes for the first four rows and was not
+yet judged when this was written.
 
 =========================  ===============================================  ===========================================
-Miss                       R7 figure                                        Meaning for integration
+Miss                       R9 figure                                        Meaning for integration
 =========================  ===============================================  ===========================================
-Setup, slow corner         -3.50 ns, 433 endpoints, every mode but shift    100 MHz is not yet met at 1.08 V, 125 C
-                           (u_config register read path, reset fan-out)
-Recovery, slow corner      -0.48 ns, 40 CAM flops behind the reset          the reset release is not yet proven at the
-                           fan-out                                          slow corner
-Hold                       -0.10 ns worst, SCK-to-core crossings in shift   shift depends on the alignment of clk
-                           at the fast corner, and -0.09 ns on an SPI       and spi_sck, and program writes over SPI
-                           write path into the program SRAM at every        are not yet proven
-                           corner
+Setup, slow corner         -0.649 ns, 26 DQ inputs, every mode but shift,   the DQ input window is not yet met at
+                           behind a hold delay cell for the scan input      1.08 V, 125 C
+Die                        2,797.2 um square, over the 2,766.96 um outline  the outline of the RTL freeze holds from
+                                                                            run R11 on
+Clock fan-out              TCK root driving 16 buffers against 8            none at the pins
+Core skew                  0.716 ns at the slow corner against 0.6 ns       timing margins are smaller than planned
+                           (own check)
 Pad load                   DQ pads 10.39 pF, spi_miso 10.25 pF, past the    output delays at the full 10 pF board
                            10 pF end of their delay tables                  load are extrapolated
-Internal load and slew     267 pins over capacitance, 359 over slew (worst  timing of those nets is uncertain
-                           4.60 ns against 2.51 ns)
-Clock slew                 2 clock pins of u_crossbar.u_stage1 at 256 ps    the clock edge at those flops is slower
-                           against 150 ps (typical corner)                  than the limit
-Antennas                   119 nets over the ratio (worst 496.5 against     a gate-oxide reliability risk
-                           200)
-Routing and DRC            minimum-area markers (M2.d 35,998, M3.d 6,984,   the GDS is not yet fit for tape-out
-                           M4.d 2,983), density below the kit's minimums
-                           on Activ and Metal1 to Metal5, 15 width and
-                           spacing markers
+Internal load and slew     126 pins over capacitance with the 32 DQ pads,   timing of those nets is uncertain
+                           25 over slew (worst 2.98 ns against 2.51 ns)
+Antennas                   81 nets over the ratio                           a gate-oxide reliability risk
+DRC                        M1.e 4 (routed Metal1 beside the SRAMs' edge     the GDS is not yet fit for tape-out
+                           rails), TM2.bR 1 (a grid stripe beside the
+                           core ring)
 =========================  ===============================================  ===========================================
 
-LVS, the IR drop and the constraint checks passed in that sign-off run, and
-the MBIST and shift simulations and the core-domain skew check passed on the
-same build.
+Hold, recovery and removal were met in every mode at every corner in that
+run. LVS, the density rules, the IR drop (0.91%) and the constraint checks
+passed, and the shift, capture and MBIST simulations passed on R9's final
+netlist (runs/scan_capture.log, runs/mbist_gate.log).

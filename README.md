@@ -11,58 +11,97 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, run R7](runs/routed.png)
+![Routed chip, run R9](runs/routed.png)
 
-The layout figures below come from runs R6 and R7 (runs/runs.rst), on commit
-3b5e25e with `ECO_ROUNDS=0`, and the sign-off figures from the one full
-`signoff run signoff/frogmouth.toml` made on R7's sealed, filled GDS
-(runs/signoff_r7.rst). The chip is **not signed off**: that run ends in
-SIGNOFF FAIL, and every miss it found stands in signoff/pending. The main
-open work is setup on the extracted wires (-3.50 ns at the slow corner, 433
-endpoints), 359 slew misses, 119 antenna nets, minimum-area markers that the
-route stage's database lost with its patches, and metal and Activ density
-below the kit's minimums. LVS, the function, logic, grid, power and IR
-checks pass.
+The chip is **not signed off**, and release 1.0 has not been made. The
+layout and sign-off figures below come from run R9: the RTL changed after the
+freeze (doc/specification.rst section 9.7), routed at commit 81b3fc9 with the
+flow that times every mode at both corners, final stage and GDS at commit
+8df789a, and one full `signoff run signoff/frogmouth.toml` on that GDS
+(runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
+passed. What it found is fixed in the flow at commit 1c2abb5, and run R11
+(a clean clone of that commit, `make signoff` from an empty build folder) was
+still running when this README was written; none of its figures is given
+here. signoff/pending lists only the pad load that no design change can
+lower.
+
+## Closed and open
+
+Closed since the first full pass (run R7):
+
+* Setup and recovery of the register read and the reset release, by RTL
+  changes after the freeze (sign-off setup -3.50 ns in R7; R9 misses only on
+  DQ inputs).
+* Hold in every mode and at every corner, with ten scenes repaired from the
+  clock tree on (R9 sign-off +0.011 ns at the fast corner).
+* The flow's timing against sign-off's: the route stage read +0.011 ns of
+  hold where sign-off read +0.0108 ns, and -0.661 ns of setup where sign-off
+  read -0.649 ns once the scenes kept their port loads (runs/rc_correlation.rst,
+  flow/layer_rc.tcl).
+* The router's patches, kept by extracting in a session of its own: no
+  router marker in R9's database and no minimum-area marker in its GDS.
+* Fill density and the Metal2 and TopMetal1 notches (no density marker in
+  R9), and the clock-pin slew (110 ps at the typical corner).
+
+Open:
+
+* DQ input setup (-0.649 ns, 26 endpoints in R9): a hold delay cell for the
+  scan input sat ahead of the port register too, because the flow's scenes
+  had no port loads. Fixed in the flow, not yet in a judged run.
+* Outline: R9's die grew to 2,797.2 um (goal 7,700,000 um2). The core side is
+  fixed at the freeze from commit f180e9b on.
+* Core skew 0.716 ns at the slow corner (own check, limit 0.6 ns), from clock
+  nets that run round the SRAMs. The route stage now makes those drivers
+  buf_16, which gave 0.564 ns on R9's wires.
+* Antennas (81 nets in R9) and internal slew and capacitance (25 and about
+  90 pins): the ECO rounds that repair them on the extracted wires did not
+  close their detailed routing (runs/r9_r10_closure.rst, section 2), and are
+  set aside when they do not.
+* DRC: M1.e 4 (fixed from R10 on by a Metal1 blockage round the SRAMs) and
+  TM2.bR 1 (a grid stripe in the grown ring gap).
+* TCK root fan-out 16 against 8, split in the tree stage from f180e9b on.
+* Sign-off's `record` check, which compares figures with runs/signoff.csv
+  (R7's), until a full run through `make signoff` records new ones.
 
 ## RTL freeze
 
-The RTL is frozen at commit c2b46e1 (the last change to rtl/). Later RTL
-changes need a reason from a report, a review or a failing test.
-
-| Figure | Value | Source |
-|---|---|---|
-| Synthesized standard cells | 41,337, of which 10,031 ABC buffers (31,306 without) | build/flow/synth.odb, run C2 |
-| Synthesized standard-cell area | 596,337 um2 (512,138 um2 without the ABC buffers) | the same |
-| Macros and pads | 13 SRAMs (1.70 mm2), 83 pads | |
-| Core | 2,026.08 um square, origin 370.08 um | flow/floorplan.tcl, run P6 |
-| Die | 2,766.96 um square | the same |
-| Starting utilization | 56.2% | run P6 |
+The RTL was frozen at commit c2b46e1, with the outline of run P6: core
+2,026.08 um square, die 2,766.96 um, 56.2% starting utilization. It changed
+once after the freeze, at commit fdca46f, because the sign-off run on R7
+(runs/signoff_r7.rst) showed two structures that layout could not close: the
+reset release now comes from a flop in each unit, and register reads are
+pipelined at their sources (doc/specification.rst section 9.7). Sign-off's
+count of synthesized cells went from 41,406 (R7) to 42,239 (R9), and the flops
+from 5,898 to 6,316. The outline stays as frozen (CORE_SIDE in
+flow/config.mk).
 
 ## Targets
 
 The table sets each target of the specification against what has been
-measured. "R7" means the full sign-off run on the R7 layout; "own" means the
-project's own check (`make own-checks`) on the same build.
+measured. "R9" is the full sign-off run on R9's GDS; "own" is the project's
+own check on the same build; "flow" is the route or final stage's own report.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput, four sites, no retries | 200 MB/s | 200 MB/s | signoff goals (test=workload), R7 | met |
-| MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals (test=mbist), R7; own gate-level MBIST on R7's final netlist | met |
-| Setup, every mode, slow corner with OCV | 0 ns | -3.50 ns, 433 endpoints (u_config register read path); recovery -0.48 ns | signoff slack, R7 | open |
-| Hold, every mode and corner | 0 ns | -0.10 ns worst (shift, fast); one SRAM input -0.09 ns at slow | signoff slack, R7 | open |
-| Starting utilization | 56% | 56.2% | own, place.odb | met |
-| Static IR drop at MBIST power | 1.6% | VDD 1.04% (12.5 mV worst), VSS 0.79% (9.5 mV), at 123.6 mW | signoff power and ir, R7 | met (estimate: typical SRAM views) |
-| Core-domain skew | 0.6 ns | 0.458 ns slow, 0.274 ns fast | own (scripts/clock_skew.tcl), R7 final.odb | met |
-| Hold buffers | under 10% of cell area | 1.82% (844 cells) | own (scripts/hold_buffers.tcl), R7 | met |
-| Scan chain lengths | within one flop | 728 to 729 flops in 8 chains, one lockup latch | own (scripts/scan_report.py), R7 final.odb | met |
-| Scan shift simulation | every chain flushes | 8 chains pass | own (tests/scan), R7 final netlist | met |
-| Control outputs known after reset | no X | 55 outputs known, tap_trst_n low at power-up | own (tests/reset), RTL and R7 final netlist | met |
-| MBIST on the final netlist | every macro passes | fail bits 0000h | own (tests/mbist_gate), R7 final netlist | met |
-| Coverage | 90% of lines and branches | 99.1% lines, 96.5% branches (last recorded figures); PASS in R7 | signoff coverage, R7 and CI | met |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 18 of 20 (last recorded figures); PASS in R7 | signoff mutants, R7 and CI | met |
-| LVS | clean | 26 of 26 items | signoff lvs, R7 | met |
-| DRC | clean | 48,000 markers, nearly all minimum area (M2.d, M3.d, M4.d) from the lost router patches; global and window density below the kit's minimums; 15 width and spacing markers | signoff drc, R7 | open |
-| Size | about 32,000 cells | 31,306 synthesized without ABC buffers (41,337 with) | build/flow/synth.odb | |
+| Throughput, four sites, no retries | 200 MB/s | 200 MB/s | signoff goals (test=workload), R9 | met |
+| MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals (test=mbist), R9; own gate-level MBIST on R9's final netlist | met |
+| Setup, every mode, slow corner with OCV | 0 ns | -0.649 ns, 26 DQ inputs (sign-off); -0.661 ns (flow, port loads kept) | signoff slack, R9; flow/timing.tcl on R9's route | open |
+| Hold, every mode and corner | 0 ns | +0.011 ns (sign-off); +0.011 ns (flow) | signoff slack, R9; flow | met |
+| Starting utilization | 56% | 56.9% with the frozen outline (R11's floorplan stage); R9's core had grown instead | flow/floorplan.tcl log, R11; own check not yet run on R11 | open until R11 |
+| Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um); 7,656,068 um2 with the frozen outline | signoff goals, R9; R11's floorplan | open until R11 |
+| Static IR drop at MBIST power | 1.6% | 0.91% (11.0 mV) at 123.3 mW | signoff power and ir, R9 | met (estimate: typical SRAM views) |
+| Core-domain skew | 0.6 ns | 0.716 ns slow, 0.339 ns fast | own (scripts/clock_skew.tcl), R9 | open |
+| Hold buffers | under 10% of cell area | 2.79% | flow report, R9 route | met |
+| Scan chain lengths | within one flop | 780 to 781 flops in 8 chains, one lockup latch | own (scripts/scan_report.py), R9 final.odb | met |
+| Scan shift and capture on the final netlist | every chain, 64 capture patterns | see runs/scan_capture.log | own (tests/scan), R9 final netlist | see log |
+| Control outputs known after reset | no X | 55 outputs known | own (tests/reset), RTL | met |
+| MBIST on the final netlist | every macro passes, and a stuck cell names its macro | see runs/mbist_gate.log | own (tests/mbist_gate), R9 final netlist | see log |
+| Coverage | 90% of lines and branches | 99.2% lines, 96.6% branches | signoff coverage, R9 | met |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | signoff mutants, R9 | met |
+| LVS | clean | pass | signoff lvs, R9 | met |
+| DRC | clean | 5 markers (M1.e 4, TM2.bR 1) | signoff drc, R9 | open |
+| Antennas | clean | 81 nets | signoff antenna, R9 | open |
+| Size | about 32,000 cells | 32,069 logic cells, 42,239 synthesized cells | signoff size figures, R9 | |
 
 This chip has one level, so flat timing across a hierarchy does not apply.
 The SRAM timing rests on the kit's Liberty views, and the power and IR figures
@@ -78,24 +117,25 @@ package rumur.
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make signoff` | everything from an empty build folder to the filled GDS, the project's own checks (`make own-checks`) and the full `signoff run signoff/frogmouth.toml` |
+| `make signoff` | everything from an empty build folder to the filled GDS, the project's own checks (`make own-checks`) and the full `signoff run signoff/frogmouth.toml --record` |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
-| `make cts route eco final gds` | clock tree, routing, the ECO stage on the routed database, fill cells and final views, and the sealed, filled GDS |
-| `make own-checks` | utilization and outline, chain balance and shift simulation, four-state reset simulation and gate-level MBIST on the final netlist, core-domain skew and hold-buffer area |
+| `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
+| `make own-checks` | utilization and outline, chain balance, shift and capture simulations, four-state reset simulation, gate-level MBIST with and without a stuck cell in each kind of SRAM, core-domain skew and hold-buffer area |
 | `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse |
+| `make views views-check` | the hand-off views (GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow and fast, one SDC per mode) in build/flow/views, each read back; `make views-check-bad` must refuse a missing Liberty |
+| `make pinout` | doc/pinout.rst from the final database |
+| `make test-logs` | runs/scan_capture.log and runs/mbist_gate.log from the last simulations |
 | `make picture routed-picture` | runs/placed.png and runs/routed.png |
 | `make model` | the Murphi protocol models (not in CI) |
 
-`make signoff` runs the ECO stage with no rounds (`ECO_ROUNDS=0`), as run
-R7 did: its rounds repair on the extracted wires, and their detailed routing
-still stops with DRT-1010. Since R7, the route stage saves its database
-before extraction, so that the router's patches are kept; that change has
-not yet been through a sign-off run. `make signoff` has not yet been run as
-one command from an empty folder: R7's stages ran through make (synthesis to
-the clock tree from an empty folder, routing and the later stages in build
-folders of their own), the own checks as the same scripts on that build, and
-the sign-off command by hand.
+`make signoff` has not yet completed as one command from an empty folder.
+Run R10 was such a run at commit 94ac50d and was stopped in its ECO stage,
+and run R11 at commit 1c2abb5 is the next. R9's stages ran through make in
+build/, its final stage and GDS from the routed database after its ECO round
+was stopped, and the sign-off command by hand. `make views` and the scan and
+MBIST logs in runs/ were made on R9's final build; doc/pinout.rst is still
+R7's, whose outline R11 keeps.
 
 The test command is `make ci`. `build/` holds every result and is not
 committed; each stage is redone only when the content of its inputs changes.
@@ -107,5 +147,7 @@ committed; each stage is redone only when the content of its inputs changes.
 | doc/specification.rst | architecture, cycle budgets, clocks, resets, modes, floorplan, clock tree and routing, power and the derivation of sizes and margins |
 | doc/interface.rst | pins, bus operations, instructions, registers, records and what happens where requests meet |
 | doc/design_review.rst | the review findings, their fixes and the runs that cover them |
+| doc/integration.rst | supplies, reset sequences, test access, MBIST and scan protocols, board budgets and the open misses, for chip integration and the test floor |
+| doc/pinout.rst | every pad with its side, position, cell and use in each mode (generated by scripts/pinout.tcl) |
 | doc/protocol_model.rst | the Murphi models of the broadcast and catch-up protocol |
 | runs/runs.rst | the table of flow runs, with a record of each |
