@@ -28,7 +28,7 @@ run.
 =====================================  ===================  ===================
 Figure                                 R7                   R9
 =====================================  ===================  ===================
-Setup WNS, slow, flow                  -2.452 ns            +0.281 ns (-0.661
+Setup WNS, slow, flow                  -2.452 ns            +0.281 ns (-0.649
                                                             with port loads)
 Setup WNS, slow, sign-off              -3.50 ns (433)       -0.649 ns (26, DQ
                                                             inputs)
@@ -50,8 +50,9 @@ The setup and recovery misses of R7 are gone with the register read
 pipelined at its sources and the reset released from a flop in each unit.
 The flow's figures now follow sign-off's: at the fast corner the route stage
 read +0.011 ns of hold and sign-off +0.0108 ns, and with the port loads
-corrected (section 3) the flow reads -0.661 ns of setup where sign-off reads
--0.649 ns.
+corrected (section 3) the flow reads -0.649 ns of setup on R9's route, as
+sign-off does, and +0.161 ns of hold at the slow corner where sign-off reads
++0.1608 ns.
 
 2. ECO rounds that did not close
 ================================

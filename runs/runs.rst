@@ -52,7 +52,7 @@ committed as 2a6398e), and its final stage and GDS at 8df789a from the routed
 database, its ECO round having stopped. From R9 on, "ext" figures are the
 stage's own extraction scaled as sign-off scales it; R9's and R10's were read
 without the port loads (r9_r10_closure.rst, section 3), and with them R9's
-route reads -0.661 ns. R9's DRC figure is sign-off's marker count. "GR" figures are on
+route reads -0.649 ns. R9's DRC figure is sign-off's marker count. "GR" figures are on
 global-route parasitics, "ext" on the stage's own
 extraction, "signoff" from the sign-off run's extraction at maximum RC.
 Run P2 ran on the working tree between the two commits, with the per-site

@@ -34,10 +34,10 @@ Closed since the first full pass (run R7):
   DQ inputs).
 * Hold in every mode and at every corner, with ten scenes repaired from the
   clock tree on (R9 sign-off +0.011 ns at the fast corner).
-* The flow's timing against sign-off's: the route stage read +0.011 ns of
-  hold where sign-off read +0.0108 ns, and -0.661 ns of setup where sign-off
-  read -0.649 ns once the scenes kept their port loads (runs/rc_correlation.rst,
-  flow/layer_rc.tcl).
+* The flow's timing against sign-off's: with the fitted wire RC
+  (runs/rc_correlation.rst, flow/layer_rc.tcl) and the scenes keeping their
+  port loads, the flow reads R9's route at -0.649 ns of setup and +0.011 ns
+  of hold, as sign-off does (-0.6488 and +0.0108 ns).
 * The router's patches, kept by extracting in a session of its own: no
   router marker in R9's database and no minimum-area marker in its GDS.
 * Fill density and the Metal2 and TopMetal1 notches (no density marker in
@@ -85,7 +85,7 @@ own check on the same build; "flow" is the route or final stage's own report.
 |---|---|---|---|---|
 | Throughput, four sites, no retries | 200 MB/s | 200 MB/s | signoff goals (test=workload), R9 | met |
 | MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals (test=mbist), R9; own gate-level MBIST on R9's final netlist | met |
-| Setup, every mode, slow corner with OCV | 0 ns | -0.649 ns, 26 DQ inputs (sign-off); -0.661 ns (flow, port loads kept) | signoff slack, R9; flow/timing.tcl on R9's route | open |
+| Setup, every mode, slow corner with OCV | 0 ns | -0.649 ns, 26 DQ inputs (sign-off); -0.649 ns (flow, R9's route read again with the port loads) | signoff slack, R9; flow/timing.tcl on R9's route | open |
 | Hold, every mode and corner | 0 ns | +0.011 ns (sign-off); +0.011 ns (flow) | signoff slack, R9; flow | met |
 | Starting utilization | 56% | 56.9% with the frozen outline (R11's floorplan stage); R9's core had grown instead | flow/floorplan.tcl log, R11; own check not yet run on R11 | open until R11 |
 | Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um); 7,656,068 um2 with the frozen outline | signoff goals, R9; R11's floorplan | open until R11 |
