@@ -81,38 +81,38 @@ macro area (1.70 mm2), the SRAM clock-to-output figures against 10 ns, the
 
 The sign-off run on the first full layout (run R7, runs/signoff_r7.rst) was
 read as a block owner would read it, and eight findings followed. The table
-below gives each with its fix and the run that shows it closed. Two of the
-fixes changed the RTL after its freeze, and R7's sign-off run is the report
-that called for them (specification section 9.7).
+below gives each with its fix and the run that shows it closed, or "open"
+where no judged run shows that yet. Two of the fixes changed the RTL after its
+freeze, and R7's sign-off run is the report that called for them
+(specification section 9.7).
 
 ======  ========  ====================================================  =================================================  ===========================
 ID      Severity  Failing case                                          Fix                                                Covered by
 ======  ========  ====================================================  =================================================  ===========================
-C-1     serious   The flow repaired on a wire estimate that read        Layer RC fitted to the kit's extraction rules      runs/rc_correlation.rst,
-                  +0.015 ns on R7 where sign-off read -3.50 ns, so      (flow/layer_rc.tcl) and scaled for each corner as  route, ECO and final
-                  long nets were left on buf_1 drivers.                 sign-off scales its extraction; every routed       reports of R9 and R10
-                                                                        stage extracts the same way.                       against sign-off
-C-2     serious   Repair and hold fixing used the function mode         Ten scenes (five modes, slow and fast) are timed   R9 and R10 stage reports,
-                  alone, so shift mode missed hold by 0.10 ns at the    and repaired from the clock tree on. shift.sdc     sign-off slack
+C-1     serious   The flow repaired on a wire estimate that read        Layer RC fitted to the kit's extraction rules      runs/rc_correlation.rst;
+                  +0.015 ns on R7 where sign-off read -3.50 ns, so      (flow/layer_rc.tcl) and scaled for each corner as  R9's route read by the flow
+                  long nets were left on buf_1 drivers.                 sign-off scales its extraction; every routed       and by sign-off (setup
+                                                                        stage extracts the same way, and each mode is      -0.649 both, hold +0.011
+                                                                        read after its scenes so that port loads hold.     both)
+C-2     serious   Repair and hold fixing used the function mode         Ten scenes (five modes, slow and fast) are timed   R9 sign-off: hold met in
+                  alone, so shift mode missed hold by 0.10 ns at the    and repaired from the clock tree on. shift.sdc     every mode and corner
                   fast corner.                                          says why no case analysis removes D-pin paths.
-C-3     serious   One reset tree missed recovery by 0.48 ns, and the    Per-unit second reset stage, and register reads    test=resets,
-                  register read gathered from four sites across the     pipelined at their sources (RTL after freeze).     test=test_mode, reset
-                  die in one cycle (-3.50 ns).                                                                             simulation, sign-off slack
-C-4     serious   ECO routing stopped with DRT-1010, and stages that    Extraction runs only in a session of its own on a  R9 ECO trials, sign-off
-                  extracted before saving lost the router's patches     saved database, one ECO round a session, and the   routing of R9
-                  (about 46,000 minimum-area markers).                  ECO's global route keeps the route stage's box
-                                                                        over the program SRAM.
-C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     sign-off antenna
-                                                                        that break the rule on the detailed routes and
-                                                                        route them again.
-C-6     serious   Fill left Activ, Metal1 and Metal2 below their        flow/fill.py fills every layer to the kit's        runs/fill_density.rst,
-                  global minimums and 800 um windows below 25%; 15      minimums; notches inside a net are closed in the   sign-off drc
-                  width and spacing markers had no cause given.         GDS; routed Metal1 keeps 0.1 um more from the
-                                                                        SRAMs' edge rails.
-C-7     minor     Two clock pins had 256 ps of slew at the typical      A register across an SRAM from its clock driver    sign-off clocks, own skew
-                  corner against 150 ps.                                gets a buffer beside it in the tree stage, and     check
-                                                                        the ECO makes a clock buffer buf_16 where its
-                                                                        edge is slow.
-C-8     minor     Catch-all rows in signoff/pending would hide a new    Each row names the items it covers.                signoff/pending
-                  miss.
+C-3     serious   One reset tree missed recovery by 0.48 ns, and the    Per-unit second reset stage, and register reads    test=resets, test=test_mode,
+                  register read gathered from four sites across the     pipelined at their sources (RTL after freeze).     reset simulation; R9
+                  die in one cycle (-3.50 ns).                                                                             sign-off: recovery and
+                                                                                                                           register setup met
+C-4     serious   ECO routing stopped with DRT-1010, and stages that    Extraction runs only in a session of its own on a  R9: no router marker and no
+                  extracted before saving lost the router's patches     saved database, one ECO round a session; a round   minimum-area marker. Open:
+                  (about 46,000 minimum-area markers).                  that does not close is set aside.                  no ECO round has closed
+C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     open (R9: 81 nets)
+                                                                        that break the rule on the detailed routes.
+C-6     serious   Fill left Activ, Metal1 and Metal2 below their        flow/fill.py fills every layer to the kit's        R9 sign-off: no density,
+                  global minimums and 800 um windows below 25%; 15      minimums; notches inside a net are closed in the   width or notch marker.
+                  width and spacing markers had no cause given.         GDS; routed Metal1 keeps 0.1 um more from the      Open: M1.e from R10 on,
+                                                                        SRAMs' edge rails.                                 TM2.bR with the outline
+C-7     minor     Two clock pins had 256 ps of slew at the typical      A register across an SRAM from its clock driver    R9 sign-off: 110 ps.
+                  corner against 150 ps.                                gets a buffer beside it in the tree stage, and a   Open: own skew check
+                                                                        clock buffer with a slow edge becomes buf_16.      (0.716 ns in R9)
+C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows whose items pass were removed; the one row    signoff/pending
+                  miss.                                                 left names the pads it covers.
 ======  ========  ====================================================  =================================================  ===========================
