@@ -87,8 +87,8 @@ own check on the same build; "flow" is the route or final stage's own report.
 | MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals (test=mbist), R9; own gate-level MBIST on R9's final netlist | met |
 | Setup, every mode, slow corner with OCV | 0 ns | -0.649 ns, 26 DQ inputs (sign-off); -0.649 ns (flow, R9's route read again with the port loads) | signoff slack, R9; flow/timing.tcl on R9's route | open |
 | Hold, every mode and corner | 0 ns | +0.011 ns (sign-off); +0.011 ns (flow) | signoff slack, R9; flow | met |
-| Starting utilization | 56% | 56.9% with the frozen outline (R11's floorplan stage); R9's core had grown instead | flow/floorplan.tcl log, R11; own check not yet run on R11 | open until R11 |
-| Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um); 7,656,068 um2 with the frozen outline | signoff goals, R9; R11's floorplan | open until R11 |
+| Starting utilization | 56% | 56.9% with the frozen outline; R9's core had grown instead | own (scripts/check_floorplan.py) on R11's placed database: 0 failures | met |
+| Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um) in R9; 7,656,068 um2 (2,766.96 um) in R11 | signoff goals, R9; own floorplan check, R11 | open until R11 is judged |
 | Static IR drop at MBIST power | 1.6% | 0.91% (11.0 mV) at 123.3 mW | signoff power and ir, R9 | met (estimate: typical SRAM views) |
 | Core-domain skew | 0.6 ns | 0.716 ns slow, 0.339 ns fast | own (scripts/clock_skew.tcl), R9 | open |
 | Hold buffers | under 10% of cell area | 2.79% | flow report, R9 route | met |
