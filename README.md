@@ -91,11 +91,11 @@ own check on the same build; "flow" is the route or final stage's own report.
 | Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um) in R9; 7,656,068 um2 (2,766.96 um) in R11 | signoff goals, R9; own floorplan check, R11 | open until R11 is judged |
 | Static IR drop at MBIST power | 1.6% | 0.91% (11.0 mV) at 123.3 mW | signoff power and ir, R9 | met (estimate: typical SRAM views) |
 | Core-domain skew | 0.6 ns | 0.716 ns slow, 0.339 ns fast | own (scripts/clock_skew.tcl), R9 | open |
-| Hold buffers | under 10% of cell area | 2.79% | flow report, R9 route | met |
+| Hold buffers | under 10% of cell area | 2.79% | own (scripts/hold_buffers.tcl), R9 final.odb | met |
 | Scan chain lengths | within one flop | 780 to 781 flops in 8 chains, one lockup latch | own (scripts/scan_report.py), R9 final.odb | met |
-| Scan shift and capture on the final netlist | every chain, 64 capture patterns | see runs/scan_capture.log | own (tests/scan), R9 final netlist | see log |
-| Control outputs known after reset | no X | 55 outputs known | own (tests/reset), RTL | met |
-| MBIST on the final netlist | every macro passes, and a stuck cell names its macro | see runs/mbist_gate.log | own (tests/mbist_gate), R9 final netlist | see log |
+| Scan shift and capture on the final netlist | every chain flushes; 64 capture patterns match | 8 chains flush; 64 patterns, 399,744 bits, 0 mismatches | own (tests/scan), R9 final netlist, runs/scan_capture.log | met |
+| Control outputs known after reset | no X | every control output known, tap_trst_n low at power-up | own (tests/reset), RTL and R9 final netlist | met |
+| MBIST on the final netlist | every macro passes, and a stuck cell names its macro | fail bits 0000h in 10,249 cycles; one stuck cell in each kind of SRAM sets its own bit alone | own (tests/mbist_gate), R9 final netlist, runs/mbist_gate.log | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.6% branches | signoff coverage, R9 | met |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | signoff mutants, R9 | met |
 | LVS | clean | pass | signoff lvs, R9 | met |
