@@ -173,12 +173,24 @@ foreach pass {setup hold setup} {
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
 
+# SRAM inputs can miss hold at the slow corner alone (run R1), which the
+# hold repair above leaves. They get delay cells here, on global routes, so
+# that no second detailed routing is needed for them. The margin is wider
+# than the ECO stage's, since extraction can move hold either way.
+set hold_margin $::env(ROUTE_HOLD_MARGIN)
+estimate_parasitics -global_routing
+global_route -start_incremental
+insert_hold_cells route
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
 # A core clock net whose driver and loads lie on either side of an SRAM
 # runs round it on the global routes too, and a buf_8 driver then gives a
 # slow edge (run R9: 40 buffers over 0.09 ns at the slow corner on the
 # extracted wires, and 0.72 ns of skew). Those drivers become buf_16 here,
 # before detailed routing, so that no later stage must route a clock net
-# again.
+# again. This comes after the last delay cells, since insert_buffer refused
+# the estimate that replace_cell left (EST-0104, run R11's first route).
 estimate_parasitics -global_routing
 global_route -start_incremental
 set clock_buffers 0
@@ -193,17 +205,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $clock_buffers clock buffers made stronger"
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
-
-# SRAM inputs can miss hold at the slow corner alone (run R1), which the
-# hold repair above leaves. They get delay cells here, on global routes, so
-# that no second detailed routing is needed for them. The margin is wider
-# than the ECO stage's, since extraction can move hold either way.
-set hold_margin $::env(ROUTE_HOLD_MARGIN)
-estimate_parasitics -global_routing
-global_route -start_incremental
-insert_hold_cells route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
