@@ -61,22 +61,8 @@ if {$antenna_nets > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 }
 
-# A core clock net whose driver and loads lie on either side of an SRAM
-# runs round it, and a buf_8 driver then gives a slow edge (run R9: 40
-# buffers over 0.09 ns at the slow corner, the registers behind them up to
-# 0.41 ns later than the mean, 0.72 ns of skew). Those drivers become
-# buf_16, which brought R9's skew to 0.56 ns on the same wires.
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf*_clk_in $name] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
-    continue
-  }
-  if {[get_property [get_pins $name/X] slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
-    replace_cell $name sg13g2_buf_16
-    incr clock_buffers
-  }
-}
+# Clock drivers round the SRAMs
+set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
 puts "eco: round $round, $clock_buffers clock buffers made stronger"
 
 # Slew, capacitance and fan-out first, then setup by sizing and buffering,

@@ -184,26 +184,14 @@ insert_hold_cells route
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
-# A core clock net whose driver and loads lie on either side of an SRAM
-# runs round it on the global routes too, and a buf_8 driver then gives a
-# slow edge (run R9: 40 buffers over 0.09 ns at the slow corner on the
-# extracted wires, and 0.72 ns of skew). Those drivers become buf_16 here,
-# before detailed routing, so that no later stage must route a clock net
-# again. This comes after the last delay cells, since insert_buffer refused
-# the estimate that replace_cell left (EST-0104, run R11's first route).
+# Core clock drivers whose nets run round an SRAM on the global routes are
+# made stronger before detailed routing, so that no later stage must route a
+# clock net again. This comes after the last delay cells, since insert_buffer
+# refused the estimate that replace_cell left (EST-0104, run R11's first
+# route).
 estimate_parasitics -global_routing
 global_route -start_incremental
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clkbuf*_clk_in $name] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
-    continue
-  }
-  if {[get_property [get_pins $name/X] slew_max_rise] > $::env(ECO_CLOCK_SLEW)} {
-    replace_cell $name sg13g2_buf_16
-    incr clock_buffers
-  }
-}
+set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
 puts "route: $clock_buffers clock buffers made stronger"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
