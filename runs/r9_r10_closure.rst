@@ -135,11 +135,32 @@ The M1.e markers came before the Metal1 blockage round the SRAMs, which R9's
 route stage did not have. The routing and clock rows of signoff/pending were
 removed.
 
-5. Not run or not closed
-========================
+5. Run R11, first figures
+=========================
 
-R10 has no final database, and neither run has the own checks' skew on a
-database with the stronger clock buffers. No ECO round closed, so the
-antenna nets and the internal slew and capacitance misses of R9 have no fix
-in a run yet. Run R11 (commit 1c2abb5, clean clone, `make signoff`) carries
-every fix above and was running when this record was written.
+Run R11 is a clean clone of commit d2f3df7 with `make signoff` in an empty
+build folder, begun at f180e9b and restarted from its route stage after the
+first route stopped with EST-0104 (insert_buffer after replace_cell, fixed
+in d2f3df7). It keeps the outline of the freeze: die 2,766.96 um, core
+2,026.08 um, starting utilization 56.9%, and the own floorplan check passes
+on its placed database. The table below gives its route stage's own report
+on the extracted wires, which read R9's route as sign-off did.
+
+=====================================  ===================
+Figure, route stage of R11             Value
+=====================================  ===================
+Setup WNS, every mode, slow            +0.076 ns (tap_tdo)
+Register setup, slow                   +0.189 ns
+DQ input setup, slow                   +0.639 ns
+Hold WNS, every mode, fast             +0.002 ns
+Core skew, slow / fast                 0.306 / 0.147 ns
+Clock drivers made buf_16              13
+Hold buffer area                       2.39%
+Antenna nets on the detailed routes    95
+Router markers                         0
+=====================================  ===================
+
+Its ECO stage, final stage, own checks and sign-off run were still running
+when this record was written. No ECO round has yet closed its detailed
+routing, so the antenna nets and any slew or capacitance misses of the
+extracted wires may stay open in R11.

@@ -19,10 +19,12 @@ freeze (doc/specification.rst section 9.7), routed at commit 81b3fc9 with the
 flow that times every mode at both corners, final stage and GDS at commit
 8df789a, and one full `signoff run signoff/frogmouth.toml` on that GDS
 (runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
-passed. What it found is fixed in the flow at commit 1c2abb5, and run R11
-(a clean clone of that commit, `make signoff` from an empty build folder) was
-still running when this README was written; none of its figures is given
-here. signoff/pending lists only the pad load that no design change can
+passed. What it found is fixed in the flow, and run R11 (a clean clone of
+commit d2f3df7, `make signoff` from an empty build folder) had reached its
+ECO stage when this README was written. Its route stage, on extracted wires
+read as sign-off reads them, met setup (+0.076 ns) and hold (+0.002 ns) in
+every mode, with 0.306 ns of core skew at the slow corner and 95 antenna
+nets; R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
 lower.
 
 ## Closed and open
@@ -52,7 +54,7 @@ Open:
   fixed at the freeze from commit f180e9b on.
 * Core skew 0.716 ns at the slow corner (own check, limit 0.6 ns), from clock
   nets that run round the SRAMs. The route stage now makes those drivers
-  buf_16, which gave 0.564 ns on R9's wires.
+  buf_16: R11's route reads 0.306 ns, not yet through the own check.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
   90 pins): the ECO rounds that repair them on the extracted wires did not
   close their detailed routing (runs/r9_r10_closure.rst, section 2), and are
@@ -131,7 +133,7 @@ package rumur.
 
 `make signoff` has not yet completed as one command from an empty folder.
 Run R10 was such a run at commit 94ac50d and was stopped in its ECO stage,
-and run R11 at commit 1c2abb5 is the next. R9's stages ran through make in
+and run R11 (d2f3df7, restarted once at its route stage) was still running. R9's stages ran through make in
 build/, its final stage and GDS from the routed database after its ECO round
 was stopped, and the sign-off command by hand. `make views` and the scan and
 MBIST logs in runs/ were made on R9's final build; doc/pinout.rst is still
