@@ -24,7 +24,8 @@ commit d2f3df7, `make signoff` from an empty build folder) had reached its
 ECO stage when this README was written. Its route stage, on extracted wires
 read as sign-off reads them, met setup (+0.076 ns) and hold (+0.002 ns) in
 every mode, with 0.306 ns of core skew at the slow corner and 95 antenna
-nets; R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
+nets, and its first ECO round was the first to close its detailed routing
+(189 diodes, 26 antenna nets left); R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
 lower.
 
 ## Closed and open
@@ -56,9 +57,9 @@ Open:
   nets that run round the SRAMs. The route stage now makes those drivers
   buf_16: R11's route reads 0.306 ns, not yet through the own check.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
-  90 pins): the ECO rounds that repair them on the extracted wires did not
-  close their detailed routing (runs/r9_r10_closure.rst, section 2), and are
-  set aside when they do not.
+  90 pins): the ECO rounds of R9 and R10 did not close their detailed routing
+  (runs/r9_r10_closure.rst, section 2). R11's first round did, leaving 26 of
+  95 antenna nets for its later rounds.
 * DRC: M1.e 4 (fixed from R10 on by a Metal1 blockage round the SRAMs) and
   TM2.bR 1 (a grid stripe in the grown ring gap).
 * TCK root fan-out 16 against 8, split in the tree stage from f180e9b on.
