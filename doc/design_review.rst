@@ -102,10 +102,10 @@ C-3     serious   One reset tree missed recovery by 0.48 ns, and the    Per-unit
                   die in one cycle (-3.50 ns).                                                                             sign-off: recovery and
                                                                                                                            register setup met
 C-4     serious   ECO routing stopped with DRT-1010, and stages that    Extraction runs only in a session of its own on a  R9: no router marker and no
-                  extracted before saving lost the router's patches     saved database, one ECO round a session; a round   minimum-area marker. Open:
-                  (about 46,000 minimum-area markers).                  that does not close is set aside.                  no ECO round has closed
-C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     open (R9: 81 nets)
-                                                                        that break the rule on the detailed routes.
+                  extracted before saving lost the router's patches     saved database, one ECO round a session; a round   minimum-area marker; R11's
+                  (about 46,000 minimum-area markers).                  that does not close is set aside.                  first ECO round closed
+C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     open (R9: 81 nets; R11's
+                                                                        that break the rule on the detailed routes.        first round: 95 to 26)
 C-6     serious   Fill left Activ, Metal1 and Metal2 below their        flow/fill.py fills every layer to the kit's        R9 sign-off: no density,
                   global minimums and 800 um windows below 25%; 15      minimums; notches inside a net are closed in the   width or notch marker.
                   width and spacing markers had no cause given.         GDS; routed Metal1 keeps 0.1 um more from the      Open: M1.e from R10 on,
