@@ -173,5 +173,7 @@ first pass to none:
     [INFO DRT-0199]   Number of violations = 0.
     eco: 26 nets break antenna rules
 
-Its further ECO rounds, final stage, own checks and sign-off run were still
-running when this record was written.
+The second round closed as well (67 diodes on the 26 nets left, 19 buffers,
+31 nets routed again, no marker) and left 19 antenna nets. Its third round,
+final stage, own checks and sign-off run were still running when this record
+was written.

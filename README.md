@@ -24,8 +24,8 @@ commit d2f3df7, `make signoff` from an empty build folder) had reached its
 ECO stage when this README was written. Its route stage, on extracted wires
 read as sign-off reads them, met setup (+0.076 ns) and hold (+0.002 ns) in
 every mode, with 0.306 ns of core skew at the slow corner and 95 antenna
-nets, and its first ECO round was the first to close its detailed routing
-(189 diodes, 26 antenna nets left); R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
+nets, and its first two ECO rounds closed their detailed routing (256
+diodes, 19 antenna nets left); R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
 lower.
 
 ## Closed and open
@@ -58,8 +58,8 @@ Open:
   buf_16: R11's route reads 0.306 ns, not yet through the own check.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
   90 pins): the ECO rounds of R9 and R10 did not close their detailed routing
-  (runs/r9_r10_closure.rst, section 2). R11's first round did, leaving 26 of
-  95 antenna nets for its later rounds.
+  (runs/r9_r10_closure.rst, section 2). R11's first two rounds did, leaving
+  19 of 95 antenna nets.
 * DRC: M1.e 4 (fixed from R10 on by a Metal1 blockage round the SRAMs) and
   TM2.bR 1 (a grid stripe in the grown ring gap).
 * TCK root fan-out 16 against 8, split in the tree stage from f180e9b on.
