@@ -174,6 +174,20 @@ first pass to none:
     eco: 26 nets break antenna rules
 
 The second round closed as well (67 diodes on the 26 nets left, 19 buffers,
-31 nets routed again, no marker) and left 19 antenna nets. Its third round,
-final stage, own checks and sign-off run were still running when this record
+31 nets routed again, no marker) and left 19 antenna nets, and the third
+(45 cells changed, 20 nets routed again, no marker) left 15. The final stage
+then read, on its own extraction:
+
+=====================================  ===================
+Figure, final stage of R11             Value
+=====================================  ===================
+Setup WNS, every mode, slow            +0.068 ns
+DQ input setup, slow                   +0.543 ns
+Hold WNS, every mode, fast             +0.037 ns
+Core skew, slow / fast                 0.331 / 0.139 ns
+Hold buffer area                       2.40%
+Antenna nets                           15
+=====================================  ===================
+
+R11's own checks and its sign-off run were still running when this record
 was written.

@@ -21,11 +21,11 @@ flow that times every mode at both corners, final stage and GDS at commit
 (runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
 passed. What it found is fixed in the flow, and run R11 (a clean clone of
 commit d2f3df7, `make signoff` from an empty build folder) had reached its
-ECO stage when this README was written. Its route stage, on extracted wires
-read as sign-off reads them, met setup (+0.076 ns) and hold (+0.002 ns) in
-every mode, with 0.306 ns of core skew at the slow corner and 95 antenna
-nets, and its first two ECO rounds closed their detailed routing (256
-diodes, 19 antenna nets left); R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
+own checks when this README was written. Its three ECO rounds closed their
+detailed routing, and its final stage, on extracted wires read as sign-off
+reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
+0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
+antenna nets left; R11 has no sign-off figure here. signoff/pending lists only the pad load that no design change can
 lower.
 
 ## Closed and open
@@ -55,11 +55,11 @@ Open:
   fixed at the freeze from commit f180e9b on.
 * Core skew 0.716 ns at the slow corner (own check, limit 0.6 ns), from clock
   nets that run round the SRAMs. The route stage now makes those drivers
-  buf_16: R11's route reads 0.306 ns, not yet through the own check.
+  buf_16: R11's final stage reads 0.331 ns, not yet through the own check.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
   90 pins): the ECO rounds of R9 and R10 did not close their detailed routing
-  (runs/r9_r10_closure.rst, section 2). R11's first two rounds did, leaving
-  19 of 95 antenna nets.
+  (runs/r9_r10_closure.rst, section 2). R11's three rounds did, leaving
+  15 of 95 antenna nets.
 * DRC: M1.e 4 (fixed from R10 on by a Metal1 blockage round the SRAMs) and
   TM2.bR 1 (a grid stripe in the grown ring gap).
 * TCK root fan-out 16 against 8, split in the tree stage from f180e9b on.
