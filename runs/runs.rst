@@ -40,7 +40,7 @@ R9      81b3fc9+   GDS         +0.281 (ext)   0.00 (ext)    +0.011     0        
                                -0.649 (so)    -4.7 (so)     +0.011 so            5 so
 R10     94ac50d    ECO         +0.247 (ext)   0.00 (ext)    -0.013     0         0      760,206      r9_r10_closure.rst
                    (stopped)
-R11     d2f3df7    GDS         +0.068 (ext)   0.00 (ext)    +0.037     0         0      n/a          r9_r10_closure.rst
+R11     d2f3df7    GDS         +0.068 (ext)   0.00 (ext)    +0.037     0         0      767,315      r9_r10_closure.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
