@@ -189,5 +189,10 @@ Hold buffer area                       2.40%
 Antenna nets                           15
 =====================================  ===================
 
-R11's own checks and its sign-off run were still running when this record
-was written.
+R11's own checks, run by its `make signoff`, passed as far as they had gone
+when this record was written: floorplan (56.9%, 0 failures), chains (8 of 780
+to 781 flops, one lockup latch), shift simulation, four-state reset on the
+RTL and the final netlist, gate-level MBIST with fail bits 0000h and each
+stuck cell naming its own macro, core skew 0.331 ns slow and 0.139 ns fast,
+and hold buffers 2.40%. Its capture simulation and sign-off run were still
+running.

@@ -20,8 +20,9 @@ flow that times every mode at both corners, final stage and GDS at commit
 8df789a, and one full `signoff run signoff/frogmouth.toml` on that GDS
 (runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
 passed. What it found is fixed in the flow, and run R11 (a clean clone of
-commit d2f3df7, `make signoff` from an empty build folder) had reached its
-own checks when this README was written. Its three ECO rounds closed their
+commit d2f3df7, `make signoff` from an empty build folder) had passed every
+own check but the capture simulation, still running, when this README was
+written, core skew 0.331 ns included. Its three ECO rounds closed their
 detailed routing, and its final stage, on extracted wires read as sign-off
 reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
 0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
@@ -55,7 +56,7 @@ Open:
   fixed at the freeze from commit f180e9b on.
 * Core skew 0.716 ns at the slow corner (own check, limit 0.6 ns), from clock
   nets that run round the SRAMs. The route stage now makes those drivers
-  buf_16: R11's final stage reads 0.331 ns, not yet through the own check.
+  buf_16: R11's own check passes at 0.331 ns slow and 0.139 ns fast.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
   90 pins): the ECO rounds of R9 and R10 did not close their detailed routing
   (runs/r9_r10_closure.rst, section 2). R11's three rounds did, leaving
