@@ -54,9 +54,10 @@ Open:
   had no port loads. Fixed in the flow, not yet in a judged run.
 * Outline: R9's die grew to 2,797.2 um (goal 7,700,000 um2). The core side is
   fixed at the freeze from commit f180e9b on.
-* Core skew 0.716 ns at the slow corner (own check, limit 0.6 ns), from clock
-  nets that run round the SRAMs. The route stage now makes those drivers
-  buf_16: R11's own check passes at 0.331 ns slow and 0.139 ns fast.
+* Core skew: 0.716 ns at the slow corner in R9 (own check, limit 0.6 ns),
+  from clock nets that run round the SRAMs. The route stage now makes those
+  drivers buf_16, and R11's own check passes at 0.331 ns slow and 0.139 ns
+  fast.
 * Antennas (81 nets in R9) and internal slew and capacitance (25 and about
   90 pins): the ECO rounds of R9 and R10 did not close their detailed routing
   (runs/r9_r10_closure.rst, section 2). R11's three rounds did, leaving
@@ -94,8 +95,8 @@ own check on the same build; "flow" is the route or final stage's own report.
 | Starting utilization | 56% | 56.9% with the frozen outline; R9's core had grown instead | own (scripts/check_floorplan.py) on R11's placed database: 0 failures | met |
 | Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um) in R9; 7,656,068 um2 (2,766.96 um) in R11 | signoff goals, R9; own floorplan check, R11 | open until R11 is judged |
 | Static IR drop at MBIST power | 1.6% | 0.91% (11.0 mV) at 123.3 mW | signoff power and ir, R9 | met (estimate: typical SRAM views) |
-| Core-domain skew | 0.6 ns | 0.716 ns slow, 0.339 ns fast | own (scripts/clock_skew.tcl), R9 | open |
-| Hold buffers | under 10% of cell area | 2.79% | own (scripts/hold_buffers.tcl), R9 final.odb | met |
+| Core-domain skew | 0.6 ns | 0.331 ns slow, 0.139 ns fast (R9: 0.716 and 0.339) | own (scripts/clock_skew.tcl), R11 final.odb | met |
+| Hold buffers | under 10% of cell area | 2.40% (R9: 2.79%) | own (scripts/hold_buffers.tcl), R11 final.odb | met |
 | Scan chain lengths | within one flop | 780 to 781 flops in 8 chains, one lockup latch | own (scripts/scan_report.py), R9 final.odb | met |
 | Scan shift and capture on the final netlist | every chain flushes; 64 capture patterns match | 8 chains flush; 64 patterns, 399,744 bits, 0 mismatches | own (tests/scan), R9 final netlist, runs/scan_capture.log | met |
 | Control outputs known after reset | no X | every control output known, tap_trst_n low at power-up | own (tests/reset), RTL and R9 final netlist | met |
