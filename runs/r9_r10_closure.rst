@@ -194,5 +194,6 @@ when this record was written: floorplan (56.9%, 0 failures), chains (8 of 780
 to 781 flops, one lockup latch), shift simulation, four-state reset on the
 RTL and the final netlist, gate-level MBIST with fail bits 0000h and each
 stuck cell naming its own macro, core skew 0.331 ns slow and 0.139 ns fast,
-and hold buffers 2.40%. Its capture simulation and sign-off run were still
-running.
+and hold buffers 2.40%. Its capture simulation passed 64 patterns (399,744
+bits, 0 mismatches). Its sign-off run had begun, and had already failed the
+antenna check on 15 nets, when this record was written.

@@ -20,9 +20,9 @@ flow that times every mode at both corners, final stage and GDS at commit
 8df789a, and one full `signoff run signoff/frogmouth.toml` on that GDS
 (runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
 passed. What it found is fixed in the flow, and run R11 (a clean clone of
-commit d2f3df7, `make signoff` from an empty build folder) had passed every
-own check but the capture simulation, still running, when this README was
-written, core skew 0.331 ns included. Its three ECO rounds closed their
+commit d2f3df7, `make signoff` from an empty build folder) passed every own
+check, core skew 0.331 ns and the capture simulation included, and its
+sign-off run was under way when this README was written. Its three ECO rounds closed their
 detailed routing, and its final stage, on extracted wires read as sign-off
 reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
 0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
