@@ -195,5 +195,21 @@ to 781 flops, one lockup latch), shift simulation, four-state reset on the
 RTL and the final netlist, gate-level MBIST with fail bits 0000h and each
 stuck cell naming its own macro, core skew 0.331 ns slow and 0.139 ns fast,
 and hold buffers 2.40%. Its capture simulation passed 64 patterns (399,744
-bits, 0 mismatches). Its sign-off run had begun, and had already failed the
-antenna check on 15 nets, when this record was written.
+bits, 0 mismatches).
+
+R11's sign-off run, part way through when this record was written, had
+passed slack (105 of 105 items: setup, hold, recovery and removal in every
+mode at every corner), clocks, routing, equiv, crossings, gatesim, mutants,
+power, ir, lock and the rest of the checks that had ended, and failed two:
+
+::
+
+    FAIL  antenna      15 nets break an antenna rule (worst _00038_ on TopMetal1,
+                       ratio 661.55)
+    FAIL  electrical   slew/MODE/slow_1p08V_125C: 39 pins over; worst fanout9736/A
+                       3.766 ns (at most 2.507); slew/MODE/typ_1p20V_25C: 1 pin over,
+                       u_core.u_site2.u_map.u_ram/A_ADDR[0] 0.4783 ns (at most 0.476)
+
+The slow slews are on nets that the ECO rounds gave diodes and routed again:
+the rounds repair slew before their routing, on estimates of those nets.
+drc and lvs had not ended.

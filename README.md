@@ -21,8 +21,12 @@ flow that times every mode at both corners, final stage and GDS at commit
 (runs/r9_r10_closure.rst). That run ended in SIGNOFF FAIL with 22 checks
 passed. What it found is fixed in the flow, and run R11 (a clean clone of
 commit d2f3df7, `make signoff` from an empty build folder) passed every own
-check, core skew 0.331 ns and the capture simulation included, and its
-sign-off run was under way when this README was written. Its three ECO rounds closed their
+check, core skew 0.331 ns and the capture simulation included. Its sign-off
+run, part way through when this README was written, had passed slack (setup
+and hold in every mode at every corner), clocks and routing, and failed
+antenna (15 nets) and electrical (39 slow-corner slews on nets the ECO
+rounds routed again, one SRAM address pin 2 ps over at typical); drc and lvs
+had not ended. Its three ECO rounds closed their
 detailed routing, and its final stage, on extracted wires read as sign-off
 reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
 0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
