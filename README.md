@@ -55,7 +55,7 @@ Open:
 
 * DQ input setup (-0.649 ns, 26 endpoints in R9): a hold delay cell for the
   scan input sat ahead of the port register too, because the flow's scenes
-  had no port loads. Fixed in the flow, not yet in a judged run.
+  had no port loads. Met in R11's sign-off run.
 * Outline: R9's die grew to 2,797.2 um (goal 7,700,000 um2). The core side is
   fixed at the freeze from commit f180e9b on.
 * Core skew: 0.716 ns at the slow corner in R9 (own check, limit 0.6 ns),
@@ -94,8 +94,8 @@ own check on the same build; "flow" is the route or final stage's own report.
 |---|---|---|---|---|
 | Throughput, four sites, no retries | 200 MB/s | 200 MB/s | signoff goals (test=workload), R9 | met |
 | MBIST length, all 13 SRAMs | under 20,000 cycles | 10,249 cycles | signoff goals (test=mbist), R9; own gate-level MBIST on R9's final netlist | met |
-| Setup, every mode, slow corner with OCV | 0 ns | -0.649 ns, 26 DQ inputs (sign-off); -0.649 ns (flow, R9's route read again with the port loads) | signoff slack, R9; flow/timing.tcl on R9's route | open |
-| Hold, every mode and corner | 0 ns | +0.011 ns (sign-off); +0.011 ns (flow) | signoff slack, R9; flow | met |
+| Setup, every mode, slow corner with OCV | 0 ns | met in every mode (sign-off slack check 105 of 105); +0.068 ns (flow, final stage). R9: -0.649 ns on 26 DQ inputs | signoff slack, R11; flow/timing.tcl, R11 | met |
+| Hold, every mode and corner | 0 ns | met (sign-off, R11); +0.037 ns (flow, R11); R9: +0.011 ns in both | signoff slack, R11 and R9; flow | met |
 | Starting utilization | 56% | 56.9% with the frozen outline; R9's core had grown instead | own (scripts/check_floorplan.py) on R11's placed database: 0 failures | met |
 | Die area | 7,700,000 um2 | 7,824,328 um2 (2,797.2 um) in R9; 7,656,068 um2 (2,766.96 um) in R11 | signoff goals, R9; own floorplan check, R11 | open until R11 is judged |
 | Static IR drop at MBIST power | 1.6% | 0.91% (11.0 mV) at 123.3 mW | signoff power and ir, R9 | met (estimate: typical SRAM views) |
@@ -109,7 +109,7 @@ own check on the same build; "flow" is the route or final stage's own report.
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | signoff mutants, R9 | met |
 | LVS | clean | pass | signoff lvs, R9 | met |
 | DRC | clean | 5 markers (M1.e 4, TM2.bR 1) | signoff drc, R9 | open |
-| Antennas | clean | 81 nets | signoff antenna, R9 | open |
+| Antennas | clean | 15 nets (R9: 81) | signoff antenna, R11 | open |
 | Size | about 32,000 cells | 32,069 logic cells, 42,239 synthesized cells | signoff size figures, R9 | |
 
 This chip has one level, so flat timing across a hierarchy does not apply.
