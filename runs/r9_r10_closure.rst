@@ -212,4 +212,4 @@ power, ir, lock and the rest of the checks that had ended, and failed two:
 
 The slow slews are on nets that the ECO rounds gave diodes and routed again:
 the rounds repair slew before their routing, on estimates of those nets.
-drc and lvs had not ended.
+lvs passed (26 of 26); drc had not ended.

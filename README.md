@@ -25,8 +25,8 @@ check, core skew 0.331 ns and the capture simulation included. Its sign-off
 run, part way through when this README was written, had passed slack (setup
 and hold in every mode at every corner), clocks and routing, and failed
 antenna (15 nets) and electrical (39 slow-corner slews on nets the ECO
-rounds routed again, one SRAM address pin 2 ps over at typical); drc and lvs
-had not ended. Its three ECO rounds closed their
+rounds routed again, one SRAM address pin 2 ps over at typical); lvs passed,
+and drc had not ended. Its three ECO rounds closed their
 detailed routing, and its final stage, on extracted wires read as sign-off
 reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
 0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
