@@ -212,4 +212,5 @@ power, ir, lock and the rest of the checks that had ended, and failed two:
 
 The slow slews are on nets that the ECO rounds gave diodes and routed again:
 the rounds repair slew before their routing, on estimates of those nets.
-lvs passed (26 of 26); drc had not ended.
+lvs (26 of 26), drc and goals passed. The run ended in SIGNOFF FAIL with 27
+checks passed and only antenna and electrical failed.

@@ -25,8 +25,9 @@ check, core skew 0.331 ns and the capture simulation included. Its sign-off
 run, part way through when this README was written, had passed slack (setup
 and hold in every mode at every corner), clocks and routing, and failed
 antenna (15 nets) and electrical (39 slow-corner slews on nets the ECO
-rounds routed again, one SRAM address pin 2 ps over at typical); lvs passed,
-and drc had not ended. Its three ECO rounds closed their
+rounds routed again, one SRAM address pin 2 ps over at typical). It ended in
+SIGNOFF FAIL with 27 checks passed, DRC, LVS and goals among them, and only
+antenna and electrical failed. Its three ECO rounds closed their
 detailed routing, and its final stage, on extracted wires read as sign-off
 reads them, met setup (+0.068 ns) and hold (+0.037 ns) in every mode, with
 0.331 ns of core skew at the slow corner, 2.40% of hold buffers and 15
@@ -107,8 +108,8 @@ own check on the same build; "flow" is the route or final stage's own report.
 | MBIST on the final netlist | every macro passes, and a stuck cell names its macro | fail bits 0000h in 10,249 cycles; one stuck cell in each kind of SRAM sets its own bit alone | own (tests/mbist_gate), R9 final netlist, runs/mbist_gate.log | met |
 | Coverage | 90% of lines and branches | 99.2% lines, 96.6% branches | signoff coverage, R9 | met |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | signoff mutants, R9 | met |
-| LVS | clean | pass | signoff lvs, R9 | met |
-| DRC | clean | 5 markers (M1.e 4, TM2.bR 1) | signoff drc, R9 | open |
+| LVS | clean | pass | signoff lvs, R11 and R9 | met |
+| DRC | clean | clean (R9: 5 markers) | signoff drc, R11 | met |
 | Antennas | clean | 15 nets (R9: 81) | signoff antenna, R11 | open |
 | Size | about 32,000 cells | 32,069 logic cells, 42,239 synthesized cells | signoff size figures, R9 | |
 
