@@ -40,8 +40,8 @@ place:     $(FLOW_BUILD)/place.odb
 # an unchanged file redoes nothing.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # design.json is left out, so that an edit of its bench entry redoes nothing:

@@ -302,9 +302,20 @@ clock net that runs round an SRAM leaves its buf_8 driver with a slow edge,
 so such drivers become buf_16 on the global routes before detailed routing.
 An ECO stage on the routed database (flow/eco.tcl) repairs what extraction
 still shows missing, one round a session, with diodes, sizing and delay
-cells, and routes the changed nets again. A round whose detailed routing does
-not close within 24 passes is set aside, and the stage keeps the last clean
-database.
+cells, and routes the changed nets again. Slew and capacitance are repaired
+on the extracted wires by flow/electrical.tcl: a driver whose net misses is
+made stronger within its cell family, or, with no stronger size (an SRAM
+output, most complex gates), gets a buf_4 beside it that drives its loads;
+repair_design does not serve here, since with extracted wires it falls back
+to wire-load models. Nets that a round makes have no extracted wires in that
+session, so the next round's extraction judges them, and the stage runs
+until a round changes nothing (at most six). After each round's detailed
+routing, the nets that broke an antenna rule get diodes and are routed
+again, up to twice. A round whose detailed routing does not close within 24
+passes is set aside, and the stage keeps the last clean database. The route
+stage's repair on the global routes keeps 25% slew and capacitance margins,
+since R11's extraction read the SRAM outputs' nets up to 37% over the limit
+that the estimate had met.
 
 8. Power
 ========

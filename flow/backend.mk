@@ -24,7 +24,7 @@ export RC_CORNER_SCALES ?= slow 1.12 fast 0.88
 export RCX_RULES        := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Scripts that every timed stage reads
-TIMING_SCRIPTS := flow/open.tcl flow/figures.tcl flow/layer_rc.tcl
+TIMING_SCRIPTS := flow/open.tcl flow/figures.tcl flow/electrical.tcl flow/layer_rc.tcl
 
 # Repair margins. The estimate on global routes reads setup about 0.3 ns
 # better than the extraction of the detailed routes (runs/rc_correlation.rst),
@@ -34,6 +34,11 @@ export CTS_SETUP_MARGIN   ?= 0.05
 export CTS_HOLD_MARGIN    ?= 0.05
 export ROUTE_SETUP_MARGIN ?= 0.3
 export ROUTE_SETUP_GATE   ?= 0.0
+# Slew and capacitance margins (percent) of the route stage's repair on global
+# routes. On R11's extraction the nets out of the SRAMs read up to 37% more
+# capacitance than the SRAM outputs' 64 fF limit that this repair had met.
+export ROUTE_SLEW_MARGIN  ?= 25
+export ROUTE_CAP_MARGIN   ?= 25
 
 # Global routing capacity taken off each layer. With 0.65 on Metal2, 0.5 on
 # Metal3 and 0.15 above, the nets that cross the program SRAM in the middle
@@ -55,8 +60,10 @@ export ROUTE_REGION_ADJUSTMENTS ?= 960 980 1800 1420 Metal4 0.4 \
                                    960 980 1800 1420 Metal5 0.4 \
                                    960 980 1800 1420 TopMetal1 0.4
 
-# Layer adjustments over every SRAM, as layer and share
+# Layer adjustments over every SRAM, as layer and share, in the route stage
+# and in the ECO rounds, which take more of Metal4 off (flow/eco.tcl)
 export ROUTE_SRAM_ADJUSTMENTS ?=
+export ECO_SRAM_ADJUSTMENTS   ?= Metal4 0.9
 
 # Decap cells break M1.b next to routed Metal1, so only plain fill is used
 export FINAL_FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -76,8 +83,13 @@ export ECO_SETUP_MARGIN  ?= 0.05
 # Each ECO round repairs on the extracted wires of the last and routes the
 # changed nets again. The stage ends after a round that changes nothing, or
 # one whose routing does not close within its passes.
-export ECO_ROUNDS        ?= 3
+export ECO_ROUNDS        ?= 6
 export ECO_ROUTE_PASSES  ?= 24
+# Diode passes after each round's detailed routing
+export ECO_ANTENNA_PASSES ?= 2
+# Buffer that the ECO stage puts beside a driver with no stronger size
+# whose net misses slew or capacitance on the extracted wires
+export ECO_BUFFER_CELL   ?= sg13g2_buf_4
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
                            sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
 
@@ -102,15 +114,16 @@ $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/cts_
 	$(call content_stamp,$(CTS_INPUT) $(TIMING_SDC) $(TIMING_MODES) $(RC_CORNER_SCALES) \
 	  $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/hold_cells.tcl \
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/routing.tcl flow/hold_cells.tcl \
                            flow/extract.tcl flow/timing.tcl FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_REGION_ADJUSTMENTS) \
 	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SETUP_GATE) \
-	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES))
+	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl FORCE
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl \
+                         flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
-	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES))
+	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))

@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
+source $::env(FLOW_DIR)/routing.tcl
 
 # Each round runs in a session of its own on a saved database and the SPEFs
 # extracted from it, since extraction in the session would drop the router's
@@ -26,11 +27,12 @@ stage_report ${output}_start
 # Repair
 # ==============================================================================
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(ROUTE_CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The route stage's adjustments, and Metal4 over every SRAM mostly taken
+# off: R11's trial of a fourth round routed a net again on Metal4 across the
+# program SRAM, where the region adjustment was missing from the rounds, and
+# detailed routing left two shorts against the SRAM's VSS shapes on Metal4
+# through 24 passes (the same kind of marker as in R9's and R10's rounds).
+set_routing_adjustments [concat $::env(ROUTE_SRAM_ADJUSTMENTS) $::env(ECO_SRAM_ADJUSTMENTS)]
 
 set before [instance_masters]
 
@@ -65,15 +67,20 @@ if {$antenna_nets > 0} {
 set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
 puts "eco: round $round, $clock_buffers clock buffers made stronger"
 
-# Slew, capacitance and fan-out first, then setup by sizing and buffering,
-# then hold by delay cells, in every scene. Pin swaps and clones change a
-# net's pins on a cell whose master stays the same, which the rerouting
-# below would not see, so they are left out. Buffer removal stays in: a
-# delay cell that hold repair put on a DQ pad's net, ahead of both the
-# scan-in flop and the port register, cost R9 0.65 ns of DQ input setup.
-repair_design
+# Setup by sizing and buffering, then slew and capacitance on the extracted
+# wires (electrical.tcl), then hold by delay cells, in every scene. Pin
+# swaps and clones change a net's pins on a cell whose master stays the
+# same, which the rerouting below would not see, so they are left out.
+# Buffer removal stays in: a delay cell that hold repair put on a DQ pad's
+# net, ahead of both the scan-in flop and the port register, cost R9 0.65 ns
+# of DQ input setup. Nets that this session makes have no extracted wires
+# and read as bare pins here (R11: 0 fF of wire on each new net), so each
+# round's changes are judged by the next round's extraction, and the stage
+# runs until a round changes nothing.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -repair_tns 100
+lassign [repair_electrical $::env(ECO_BUFFER_CELL) $round] resized buffered
+puts "eco: round $round, $resized drivers resized and $buffered buffers inserted for slew and capacitance"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
 
@@ -189,16 +196,50 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 set_thread_count $::env(NUM_CORES)
+proc route_violations {report} {
+  set violations 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    set violations [regexp -all {violation type} [read $stream]]
+    close $stream
+  }
+  return $violations
+}
 file delete -force $reports/${output}_drc.rpt
 detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
-puts "eco: [check_antennas -report_file $reports/${output}_antennas.txt] nets break antenna rules"
+set violations [route_violations $reports/${output}_drc.rpt]
 
-set violations 0
-if {[file exists $reports/${output}_drc.rpt]} {
-  set stream [open $reports/${output}_drc.rpt]
-  set violations [regexp -all {violation type} [read $stream]]
-  close $stream
+# Nets routed again in this round break antenna rules of their own: in R11
+# each round left 15 to 26 such nets for the next, of 20 to 105 routed
+# again. They get diodes on their new routes here, and detailed routing
+# connects them, as many times as ECO_ANTENNA_PASSES allows (the order of
+# the stock flow's repair after detailed routing).
+# A pass whose routing does not close leaves the round's database as it was
+# before the passes.
+if {$violations == 0} {
+  write_db $::env(FLOW_BUILD)/${output}_routed.odb
 }
+for {set pass 1} {$violations == 0 && $pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
+  set antenna_nets [check_antennas -report_file $reports/${output}_antennas.txt]
+  puts "eco: round $round, antenna pass $pass, $antenna_nets nets break antenna rules"
+  if {$antenna_nets == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  file delete -force $reports/${output}_drc.rpt
+  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
+  set violations [route_violations $reports/${output}_drc.rpt]
+  if {$violations > 0} {
+    write_db $::env(FLOW_BUILD)/${output}_failed.odb
+    puts "eco: round $round, antenna pass $pass left $violations routing violations, see\
+          $reports/${output}_drc.rpt; the round ends on its database before the pass"
+    file copy -force $::env(FLOW_BUILD)/${output}_routed.odb $::env(FLOW_BUILD)/$output.odb
+    exit
+  }
+}
+puts "eco: [check_antennas -report_file $reports/${output}_antennas.txt] nets break antenna rules"
 
 # A round whose routing does not close is kept for diagnosis only, and the
 # stage ends on the last clean database (run R9's first round kept 20 Metal4

@@ -2,6 +2,8 @@
 # figures.tcl  Timing, clock and area figures of a stage
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/electrical.tcl
+
 # Latency of each register's active clock edge at one scene, midway between
 # the early and late arrival, as a dict of timer pin to ns
 proc clock_latencies {clock scene {pins {}}} {
@@ -114,6 +116,8 @@ proc stage_report {stage} {
   lappend figures "rst_n removal, fast"      "[worst_slack -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins u_core.u_reset.stage*/RESET_B]] ns"
   lappend figures "TDO setup, slow"          "[worst_slack -scenes slow -path_delay max -to [get_ports tap_tdo]] ns"
   lappend figures "irq setup, slow"          "[worst_slack -scenes slow -path_delay max -to [get_ports irq]] ns"
+  set misses [internal_electrical_violations]
+  lappend figures "slew and cap misses"      "[llength $misses] internal pins[expr {[llength $misses] ? " ([lrange $misses 0 2] ...)" : ""}]"
 
   foreach scene {slow fast} {
     lassign [latency_spread [clock_latencies clk $scene]] mean low high

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 
 set ::clock_tree_built 1
@@ -90,28 +91,7 @@ global_connect
 # Global routing
 # ==============================================================================
 
-# Metal1 carries the cell rails and pins, and Metal2 and Metal3 most of the
-# pin access, so global routing leaves them sparse and detailed routing
-# converges in fewer passes. Clock nets stay on Metal4 and Metal5, as the
-# tree was timed.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(ROUTE_CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach {x0 y0 x1 y1 layer adjustment} $::env(ROUTE_REGION_ADJUSTMENTS) {
-  set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
-}
-set um [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $um}}]
-    foreach {layer adjustment} $::env(ROUTE_SRAM_ADJUSTMENTS) {
-      set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
-    }
-  }
-}
+set_routing_adjustments $::env(ROUTE_SRAM_ADJUSTMENTS)
 
 # Both routers write one "violation type" entry for each marker, and no
 # file when there is none, so an old report is removed first.
@@ -157,7 +137,7 @@ if {[marker_count $reports/route_congestion.rpt] > 0} {
 # date. Hold buffers and their legalization move wires again, so setup is
 # repaired once more after them.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 

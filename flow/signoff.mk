@@ -50,10 +50,13 @@ own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad s
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) --record
 
-# Both parts run whatever the other gives, and the target fails if either
-# failed.
-signoff: $(FLOW_BUILD)/final.gds
+# Both parts run side by side, each whatever the other gives, and the target
+# fails if either failed. The own checks' output is shown once they end.
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
+	@mkdir -p $(LOGS)
 	failed=0; \
-	$(MAKE) --no-print-directory -k own-checks || failed=1; \
+	$(MAKE) --no-print-directory -k own-checks > $(LOGS)/own-checks.log 2>&1 & checks=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
+	wait $$checks || { failed=1; echo "own checks: FAILED"; }; \
+	cat $(LOGS)/own-checks.log; \
 	exit $$failed

@@ -10,7 +10,7 @@ STUCK_SRAM  := u_core.u_site2.u_map.u_ram
         scan-order scan-capture-sim scan-capture-sim-bad test-logs
 
 # The layout run that made the netlists, named in the kept logs
-LAYOUT_RUN ?= R7
+LAYOUT_RUN ?= R12
 
 # Layout run, commit and netlist at the head of a kept log
 run_header = echo "Layout run $(LAYOUT_RUN), commit $$(git rev-parse --short HEAD)$$(test -z \
