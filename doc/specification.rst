@@ -309,9 +309,10 @@ output, most complex gates), gets a buf_4 beside it that drives its loads;
 repair_design does not serve here, since with extracted wires it falls back
 to wire-load models. Nets that a round makes have no extracted wires in that
 session, so the next round's extraction judges them, and the stage runs
-until a round changes nothing (at most six). After each round's detailed
-routing, the nets that broke an antenna rule get diodes and are routed
-again, up to twice. A round whose detailed routing does not close within 24
+until a round changes nothing (at most six). Each gate on a net that a round
+routes again gets a diode beside it before detailed routing when the net's
+pins span more than 100 um, since in R11 each round's rerouted nets left 15
+to 26 antenna nets for the next round. A round whose detailed routing does not close within 24
 passes is set aside, and the stage keeps the last clean database. The route
 stage's repair on the global routes keeps 25% slew and capacitance margins,
 since R11's extraction read the SRAM outputs' nets up to 37% over the limit

@@ -85,8 +85,13 @@ export ECO_SETUP_MARGIN  ?= 0.05
 # one whose routing does not close within its passes.
 export ECO_ROUNDS        ?= 6
 export ECO_ROUTE_PASSES  ?= 24
-# Diode passes after each round's detailed routing
-export ECO_ANTENNA_PASSES ?= 2
+# Diode passes after each round's detailed routing. None by default: in a
+# trial on R11's fourth round, a pass took 5 antenna nets to 7 and the next
+# pass's routing did not close.
+export ECO_ANTENNA_PASSES ?= 0
+# Half perimeter (um) above which each gate of a net that a round routes
+# again gets a diode beside it
+export ECO_DIODE_SPAN    ?= 100
 # Buffer that the ECO stage puts beside a driver with no stronger size
 # whose net misses slew or capacitance on the extracted wires
 export ECO_BUFFER_CELL   ?= sg13g2_buf_4
@@ -123,7 +128,8 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/routing.t
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
-	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS))
+	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
+	  $(ECO_DIODE_SPAN))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))

@@ -114,19 +114,6 @@ if {![llength $changed] && $removed == 0} {
 # Routing of the changed nets
 # ==============================================================================
 
-# Only the new and resized cells move: the others are locked while the
-# legalizer runs.
-foreach inst $locked {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-check_supply_pins
-
 # Only the nets of new buffers and delay cells are routed again from their
 # guides, since their loads moved from one net to another. A net that
 # gained a diode, or whose cell was resized in place, keeps its wires and
@@ -187,6 +174,61 @@ foreach net [crooked_nets] {
   puts "eco: [$net getName] has a diagonal wire and is routed again"
   dict set nets [$net getName] $net
 }
+# Nets routed again break antenna rules of their own: in R11 each round
+# left 15 to 26 such nets for the next, of 20 to 105 routed again, most on
+# TopMetal1, and diodes put on them after detailed routing (a trial on R11's
+# fourth round) left as many as they mended, since that routing moved other
+# nets. Each gate on a net routed again whose pins span more than
+# ECO_DIODE_SPAN um (half perimeter) gets a diode beside it before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set sink_diodes 0
+dict for {name net} $nets {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set xs [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]
+  set ys [concat {*}[lmap box $boxes {list [$box yMin] [$box yMax]}]]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $::env(ECO_DIODE_SPAN)} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_$sink_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}$location
+    $diode setPlacementStatus PLACED
+    incr sink_diodes
+  }
+}
+puts "eco: round $round, $sink_diodes diodes beside the gates of long nets routed again"
+
+# Only the new and resized cells move: the others are locked while the
+# legalizer runs.
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+check_supply_pins
+
 puts "eco: round $round, [llength $changed] cells changed, [dict size $nets] nets routed again"
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
@@ -209,13 +251,11 @@ file delete -force $reports/${output}_drc.rpt
 detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 set violations [route_violations $reports/${output}_drc.rpt]
 
-# Nets routed again in this round break antenna rules of their own: in R11
-# each round left 15 to 26 such nets for the next, of 20 to 105 routed
-# again. They get diodes on their new routes here, and detailed routing
-# connects them, as many times as ECO_ANTENNA_PASSES allows (the order of
-# the stock flow's repair after detailed routing).
-# A pass whose routing does not close leaves the round's database as it was
-# before the passes.
+# Nets that still break an antenna rule after detailed routing can get
+# diodes on their new routes here, which detailed routing then connects, as
+# many times as ECO_ANTENNA_PASSES allows (the order of the stock flow's
+# repair after detailed routing). A pass whose routing does not close leaves
+# the round's database as it was before the passes.
 if {$violations == 0} {
   write_db $::env(FLOW_BUILD)/${output}_routed.odb
 }
