@@ -61,9 +61,13 @@ export ROUTE_REGION_ADJUSTMENTS ?= 960 980 1800 1420 Metal4 0.4 \
                                    960 980 1800 1420 TopMetal1 0.4
 
 # Layer adjustments over every SRAM, as layer and share, in the route stage
-# and in the ECO rounds, which take more of Metal4 off (flow/eco.tcl)
+# and in the ECO rounds, which may take more off (ECO_SRAM_ADJUSTMENTS). An
+# ECO share above the route stage's leaves the routed nets over the SRAMs
+# in overflow, and incremental global routing moves them: with Metal4 0.9,
+# a trial of R11's fourth round sent nets across the program SRAM onto
+# TopMetal1, and 10 of them broke antenna rules.
 export ROUTE_SRAM_ADJUSTMENTS ?=
-export ECO_SRAM_ADJUSTMENTS   ?= Metal4 0.9
+export ECO_SRAM_ADJUSTMENTS   ?=
 
 # Decap cells break M1.b next to routed Metal1, so only plain fill is used
 export FINAL_FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -27,11 +27,11 @@ stage_report ${output}_start
 # Repair
 # ==============================================================================
 
-# The route stage's adjustments, and Metal4 over every SRAM mostly taken
-# off: R11's trial of a fourth round routed a net again on Metal4 across the
-# program SRAM, where the region adjustment was missing from the rounds, and
-# detailed routing left two shorts against the SRAM's VSS shapes on Metal4
-# through 24 passes (the same kind of marker as in R9's and R10's rounds).
+# The route stage's adjustments: R11's trial of a fourth round, without the
+# region adjustment over the program SRAM, routed a net again on Metal4
+# across that SRAM, and detailed routing left two shorts against the SRAM's
+# VSS shapes on Metal4 through 24 passes (the same kind of marker as in R9's
+# and R10's rounds).
 set_routing_adjustments [concat $::env(ROUTE_SRAM_ADJUSTMENTS) $::env(ECO_SRAM_ADJUSTMENTS)]
 
 set before [instance_masters]
