@@ -312,12 +312,7 @@ session, so the next round's extraction judges them, and the stage runs
 until a round changes nothing (at most six). Each gate on a net that a round
 routes again gets a diode beside it before detailed routing when the net's
 pins span more than 100 um, since in R11 each round's rerouted nets left 15
-to 26 antenna nets for the next round. Each gate on a routed net with more
-than 100 um on TopMetal1 and TopMetal2, or 1,000 um in all, gets one too
-(flow/diodes.tcl): such a net passes only while its driver joins each high
-segment from below, and detailed routing round a round's changes moved
-pieces of ten such nets in a trial of R11's fourth round, which then broke
-the rule without having been routed again. A round whose detailed routing does not close within 24
+to 26 antenna nets for the next round. A round whose detailed routing does not close within 24
 passes is set aside, and the stage keeps the last clean database. The route
 stage's repair on the global routes keeps 25% slew and capacitance margins,
 since R11's extraction read the SRAM outputs' nets up to 37% over the limit

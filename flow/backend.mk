@@ -96,11 +96,6 @@ export ECO_ANTENNA_PASSES ?= 0
 # Half perimeter (um) above which each gate of a net that a round routes
 # again gets a diode beside it
 export ECO_DIODE_SPAN    ?= 100
-# A routed net with more than ECO_GUARD_HIGH um on TopMetal1 and TopMetal2,
-# or more than ECO_GUARD_TOTAL um in all, gets a diode beside each gate
-# (flow/diodes.tcl)
-export ECO_GUARD_HIGH    ?= 100
-export ECO_GUARD_TOTAL   ?= 1000
 # Buffer that the ECO stage puts beside a driver with no stronger size
 # whose net misses slew or capacitance on the extracted wires
 export ECO_BUFFER_CELL   ?= sg13g2_buf_4
@@ -135,10 +130,10 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/routing.t
 	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl \
-                         flow/routing.tcl flow/diodes.tcl FORCE
+                         flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
 	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
-	  $(ECO_DIODE_SPAN) $(ECO_GUARD_HIGH) $(ECO_GUARD_TOTAL))
+	  $(ECO_DIODE_SPAN))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))

@@ -6,7 +6,6 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 source $::env(FLOW_DIR)/routing.tcl
-source $::env(FLOW_DIR)/diodes.tcl
 
 # Each round runs in a session of its own on a saved database and the SPEFs
 # extracted from it, since extraction in the session would drop the router's
@@ -63,8 +62,6 @@ puts "eco: round $round, $antenna_nets nets break antenna rules"
 if {$antenna_nets > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 }
-set guards [guard_long_nets $round $::env(ECO_GUARD_HIGH) $::env(ECO_GUARD_TOTAL)]
-puts "eco: round $round, $guards diodes beside the gates of long routed nets"
 
 # Clock drivers round the SRAMs
 set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
@@ -183,7 +180,40 @@ foreach net [crooked_nets] {
 # fourth round) left as many as they mended, since that routing moved other
 # nets. Each gate on a net routed again whose pins span more than
 # ECO_DIODE_SPAN um (half perimeter) gets a diode beside it before routing.
-set sink_diodes [diodes_for_routed_again $nets $round $::env(ECO_DIODE_SPAN)]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set dbu [$block getDbUnitsPerMicron]
+set sink_diodes 0
+dict for {name net} $nets {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  if {[llength $boxes] < 2} {
+    continue
+  }
+  set xs [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]
+  set ys [concat {*}[lmap box $boxes {list [$box yMin] [$box yMax]}]]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $::env(ECO_DIODE_SPAN)} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    set diode [odb::dbInst_create $block $diode_master eco_diode_${round}_$sink_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}$location
+    $diode setPlacementStatus PLACED
+    incr sink_diodes
+  }
+}
 puts "eco: round $round, $sink_diodes diodes beside the gates of long nets routed again"
 
 # Only the new and resized cells move: the others are locked while the
