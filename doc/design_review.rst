@@ -93,26 +93,34 @@ C-1     serious   The flow repaired on a wire estimate that read        Layer RC
                   +0.015 ns on R7 where sign-off read -3.50 ns, so      (flow/layer_rc.tcl) and scaled for each corner as  R9's route read by the flow
                   long nets were left on buf_1 drivers.                 sign-off scales its extraction; every routed       and by sign-off (setup
                                                                         stage extracts the same way, and each mode is      -0.649 both, hold +0.011
-                                                                        read after its scenes so that port loads hold.     both)
+                                                                        read after its scenes so that port loads hold.     both). R12 sign-off: slack
+                                                                        ECO rounds repair slew and capacitance on the      105 of 105; no internal
+                                                                        extracted wires (flow/electrical.tcl); the route   slew or capacitance miss
+                                                                        stage's repair keeps 25% margins.                  (runs/r12_release_run.rst)
 C-2     serious   Repair and hold fixing used the function mode         Ten scenes (five modes, slow and fast) are timed   R9 sign-off: hold met in
-                  alone, so shift mode missed hold by 0.10 ns at the    and repaired from the clock tree on. shift.sdc     every mode and corner
-                  fast corner.                                          says why no case analysis removes D-pin paths.
+                  alone, so shift mode missed hold by 0.10 ns at the    and repaired from the clock tree on. shift.sdc     every mode and corner; R12
+                  fast corner.                                          says why no case analysis removes D-pin paths.     sign-off: +0.035 ns
 C-3     serious   One reset tree missed recovery by 0.48 ns, and the    Per-unit second reset stage, and register reads    test=resets, test=test_mode,
                   register read gathered from four sites across the     pipelined at their sources (RTL after freeze).     reset simulation; R9
                   die in one cycle (-3.50 ns).                                                                             sign-off: recovery and
                                                                                                                            register setup met
 C-4     serious   ECO routing stopped with DRT-1010, and stages that    Extraction runs only in a session of its own on a  R9: no router marker and no
-                  extracted before saving lost the router's patches     saved database, one ECO round a session; a round   minimum-area marker; R11's
-                  (about 46,000 minimum-area markers).                  that does not close is set aside.                  first ECO round closed
-C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     open (R9: 81 nets; R11's
-                                                                        that break the rule on the detailed routes.        first round: 95 to 26)
+                  extracted before saving lost the router's patches     saved database, one ECO round a session; a round   minimum-area marker; R12:
+                  (about 46,000 minimum-area markers).                  that does not close is set aside; the rounds take  four ECO rounds closed, a
+                                                                        the route stage's global-routing adjustments.      fifth changed nothing; DRC
+                                                                                                                           and routing pass
+C-5     serious   119 nets broke antenna rules and were only checked.   ECO rounds put diodes at the sinks of the nets     R12 sign-off: antenna pass,
+                                                                        that break the rule on the detailed routes, and    0 nets (97 after routing,
+                                                                        beside each gate of a long net they route again;   then 17, 3, 1, 0 over four
+                                                                        they run until one changes nothing.                rounds)
 C-6     serious   Fill left Activ, Metal1 and Metal2 below their        flow/fill.py fills every layer to the kit's        R9 sign-off: no density,
                   global minimums and 800 um windows below 25%; 15      minimums; notches inside a net are closed in the   width or notch marker.
-                  width and spacing markers had no cause given.         GDS; routed Metal1 keeps 0.1 um more from the      Open: M1.e from R10 on,
-                                                                        SRAMs' edge rails.                                 TM2.bR with the outline
-C-7     minor     Two clock pins had 256 ps of slew at the typical      A register across an SRAM from its clock driver    R9 sign-off: 110 ps.
-                  corner against 150 ps.                                gets a buffer beside it in the tree stage, and a   Open: own skew check
-                                                                        clock buffer with a slow edge becomes buf_16.      (0.716 ns in R9)
-C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows whose items pass were removed; the one row    signoff/pending
-                  miss.                                                 left names the pads it covers.
+                  width and spacing markers had no cause given.         GDS; routed Metal1 keeps 0.1 um more from the      R12 sign-off: DRC clean; M1.e,
+                                                                        SRAMs' edge rails.                                 TM2.bR gone in R11 and R12
+C-7     minor     Two clock pins had 256 ps of slew at the typical      A register across an SRAM from its clock driver    R9 sign-off: 110 ps. R12:
+                  corner against 150 ps.                                gets a buffer beside it in the tree stage, and a   sign-off clocks and slew
+                                                                        clock buffer with a slow edge becomes buf_16.      pass; own skew 0.333 ns
+C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows whose items pass were removed; the one row    signoff/pending; R12's
+                  miss.                                                 left names every pad and port it covers, and       capacitance reports hold
+                                                                        states that no internal pin is over.               no internal pin
 ======  ========  ====================================================  =================================================  ===========================

@@ -8,9 +8,9 @@ program and skip maps over SPI, and is tested through an IEEE 1149.1 TAP that
 selects scan test mode and starts memory BIST. Pins and registers are
 specified in doc/interface.rst. The position and mode use of every pad is
 given in doc/pinout.rst, which scripts/pinout.tcl generates from the final
-database. The figures below come from layout run R7 and its sign-off run
-(runs/signoff_r7.rst) unless another source is named, and the open misses
-from run R9.
+database. The figures below come from layout run R12 (a clean clone of
+commit 4446b00 built by ``make signoff``, runs/r12_release_run.rst) unless
+another source is named.
 
 1. Supplies and pads
 ====================
@@ -190,12 +190,12 @@ read as follows.
 
 A passing run reads 2809_0002h, which is done set, no fail bits and 10,249
 cycles. That is 102.5 us at 100 MHz, against the limit of 20,000 cycles. The
-gate-level MBIST testbench read it on the final netlist of run R7, polling
+gate-level MBIST testbench read it on the final netlist of run R12, polling
 every 200 TCK cycles at 20 MHz, and ended with these lines.
 
 ::
 
-    MBIST poll 9 at 111.4 us: status 28090002h
+    MBIST status 00000000h before the request
     MBIST fail bits 0000h
     MBIST cycles 10249
     MBIST PASS
@@ -214,27 +214,27 @@ must reset the core and load the program and skip maps again. A low pulse of
 5.1 Chains
 ----------
 
-The design has eight chains of 5,828 flops in all, which share the DQ pads
-with the site ports. The table below gives them as traced in the R7 final
-database. The TAP flops and the first stage of every synchronizer, 70 flops,
-are not on a chain.
+The design has eight chains of 6,246 flops in all, which share the DQ pads
+with the site ports. The table below gives them as traced in run R12's final
+database (build/flow/reports/scan_final.txt). The TAP flops and the first
+stage of every synchronizer, 70 flops, are not on a chain.
 
 =====  ===========  ===========  =====  ===================================
 Chain  Scan in      Scan out     Flops  Clocks
 =====  ===========  ===========  =====  ===================================
-0      site0_dq[0]  site0_dq[2]  729    clk
-1      site0_dq[1]  site0_dq[3]  729    clk
-2      site1_dq[0]  site1_dq[2]  729    clk
-3      site1_dq[1]  site1_dq[3]  729    clk
-4      site2_dq[0]  site2_dq[2]  728    clk (633 flops), then spi_sck (95)
-5      site2_dq[1]  site2_dq[3]  728    clk
-6      site3_dq[0]  site3_dq[2]  728    clk
-7      site3_dq[1]  site3_dq[3]  728    clk
+0      site0_dq[0]  site0_dq[2]  781    clk
+1      site0_dq[1]  site0_dq[3]  781    clk
+2      site1_dq[0]  site1_dq[2]  781    clk
+3      site1_dq[1]  site1_dq[3]  781    clk
+4      site2_dq[0]  site2_dq[2]  780    clk
+5      site2_dq[1]  site2_dq[3]  780    clk (685 flops), then spi_sck (95)
+6      site3_dq[0]  site3_dq[2]  781    clk
+7      site3_dq[1]  site3_dq[3]  781    clk
 =====  ===========  ===========  =====  ===================================
 
-Chain 4 crosses from ``clk`` to ``spi_sck`` through one lockup latch
-(u_scan_lockup_4, sg13g2_dllrq_1) placed beside its last ``clk`` flop, at
-x 1,333.9 um, y 1,115.1 um in R7. The latch is gated by ``clk`` and is open
+Chain 5 crosses from ``clk`` to ``spi_sck`` through one lockup latch
+(u_scan_lockup_5, sg13g2_dllrq_1) placed beside its last ``clk`` flop, at
+x 1,392.5 um, y 1,372.1 um in R12. The latch is gated by ``clk`` and is open
 while ``clk`` is low, so the first SCK flop takes the bit launched one edge
 earlier whichever clock arrives first.
 
@@ -267,7 +267,7 @@ registers, which the pattern loads. The TAP stays in Run-Test/Idle throughout.
 The capture test (tests/scan) loads all eight chains with random state,
 applies random inputs, pulses ``clk`` and ``spi_sck`` once with ``scan_en``
 low and compares the unload with the synthesized netlist loaded with the same
-state. It passed 64 patterns on the final netlists of R7 and R9.
+state. It passed 64 patterns on the final netlists of R7, R9 and R12.
 
 6. Board timing budgets
 =======================
@@ -304,32 +304,25 @@ doc/specification.rst section 9.5, which is why the TCK edge rate matters.
 7. Open misses
 ==============
 
-The chip is not signed off. The table below lists the misses of the sign-off
-run on layout run R9 (runs/r9_r10_closure.rst) and what each means for
-integration. Run R11 carries the fixes for the first four rows and was not
-yet judged when this was written.
+The sign-off run on layout run R12 (runs/r12_release_run.rst) ended in
+SIGNOFF OPEN with 28 checks passed: setup, hold, recovery and removal in
+every mode at every corner, DRC, LVS, antenna, density, IR drop (1.04%) and
+the constraint checks among them. Only SIGNOFF PASS signs the chip off, so
+it is not signed off. The one open item is listed below with what it means
+for integration.
 
 =========================  ===============================================  ===========================================
-Miss                       R9 figure                                        Meaning for integration
+Miss                       R12 figure                                       Meaning for integration
 =========================  ===============================================  ===========================================
-Setup, slow corner         -0.649 ns, 26 DQ inputs, every mode but shift,   the DQ input window is not yet met at
-                           behind a hold delay cell for the scan input      1.08 V, 125 C
-Die                        2,797.2 um square, over the 2,766.96 um outline  the outline of the RTL freeze holds from
-                                                                            run R11 on
-Clock fan-out              TCK root driving 16 buffers against 8            none at the pins
-Core skew                  0.716 ns at the slow corner against 0.6 ns       timing margins are smaller than planned
-                           (own check)
-Pad load                   DQ pads 10.39 pF, spi_miso 10.25 pF, past the    output delays at the full 10 pF board
-                           10 pF end of their delay tables                  load are extrapolated
-Internal load and slew     126 pins over capacitance with the 32 DQ pads,   timing of those nets is uncertain
-                           25 over slew (worst 2.98 ns against 2.51 ns)
-Antennas                   81 nets over the ratio                           a gate-oxide reliability risk
-DRC                        M1.e 4 (routed Metal1 beside the SRAMs' edge     the GDS is not yet fit for tape-out
-                           rails), TM2.bR 1 (a grid stripe beside the
-                           core ring)
+Pad load                   10.39 pF on each DQ pad and 10.25 pF on          output delays at the full board load are
+                           spi_miso, 10 pF on the 20 site control outputs   extrapolated past the pads' 10 pF table
+                           and irq, 3.25 pF on tap_tdo: past each pad's     end; a lighter board load or a buffer on
+                           Liberty limit (0.67 pF to 2.63 pF at slow)       the board keeps the pads inside their
+                                                                            characterised range
 =========================  ===============================================  ===========================================
 
-Hold, recovery and removal were met in every mode at every corner in that
-run. LVS, the density rules, the IR drop (0.91%) and the constraint checks
-passed, and the shift, capture and MBIST simulations passed on R9's final
-netlist (runs/scan_capture.log, runs/mbist_gate.log).
+No internal pin is over its slew or capacitance limit in any mode at any
+corner, and the shift, capture and MBIST simulations passed on R12's final
+netlist (runs/scan_capture.log, runs/mbist_gate.log). The SRAM timing and
+the power and IR figures rest on the kit's Liberty views and a simulated
+workload, and are estimates.

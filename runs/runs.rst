@@ -41,6 +41,8 @@ R9      81b3fc9+   GDS         +0.281 (ext)   0.00 (ext)    +0.011     0        
 R10     94ac50d    ECO         +0.247 (ext)   0.00 (ext)    -0.013     0         0      760,206      r9_r10_closure.rst
                    (stopped)
 R11     d2f3df7    GDS         +0.068 (ext)   0.00 (ext)    +0.037     0         0      767,315      r9_r10_closure.rst
+R12     4446b00    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      772,590      r12_release_run.rst
+                               +0.078 (so)                  +0.035 so            0 so
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -53,7 +55,10 @@ committed as 2a6398e), and its final stage and GDS at 8df789a from the routed
 database, its ECO round having stopped. From R9 on, "ext" figures are the
 stage's own extraction scaled as sign-off scales it; R9's and R10's were read
 without the port loads (r9_r10_closure.rst, section 3), and with them R9's
-route reads -0.649 ns. R9's DRC figure is sign-off's marker count. "GR" figures are on
+route reads -0.649 ns. R9's and R12's DRC figures are sign-off's marker counts, and "so" marks
+a sign-off figure. R12 is ``make signoff`` in a clean clone with an empty
+build folder; the ECO trials on R11's database between R11 and R12 are in
+r11_eco_trials.rst. "GR" figures are on
 global-route parasitics, "ext" on the stage's own
 extraction, "signoff" from the sign-off run's extraction at maximum RC.
 Run P2 ran on the working tree between the two commits, with the per-site

@@ -3,17 +3,17 @@ frogmouth,bench_mbist_cycles,10249
 frogmouth,bench_mbist_window_end_ns,336395
 frogmouth,bench_mbist_window_start_ns,332070
 frogmouth,bench_throughput_mbps,200
-frogmouth,cell_area_um2,750320
+frogmouth,cell_area_um2,796981
 frogmouth,core_area_um2,4.105e+06
 frogmouth,die_area_um2,7.65607e+06
 frogmouth,excepted_endpoints,3303
 frogmouth,exceptions,29
-frogmouth,hold_slack_ns,-0.103594
+frogmouth,hold_slack_ns,0.035134
 frogmouth,max_delays_ns,30
 frogmouth,multicycles,3
 frogmouth,period_ns,10
-frogmouth,power_mw,123.612
-frogmouth,setup_slack_ns,-3.50152
-frogmouth,synth_cells,41406
-frogmouth,timed_endpoints,95857
-frogmouth,wire_length_um,3.88733e+06
+frogmouth,power_mw,126.123
+frogmouth,setup_slack_ns,0.078188
+frogmouth,synth_cells,42239
+frogmouth,timed_endpoints,102133
+frogmouth,wire_length_um,3.86032e+06
