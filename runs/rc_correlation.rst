@@ -176,7 +176,9 @@ slack. The fit refuses a routed DEF with fewer than 1,000 nets that match
 the SPEF, and stopped with "0 routed signal nets found" when given R7's
 placed DEF.
 
-The commands were, with the route stage's environment set by hand::
+The commands were, with the route stage's environment (FLOW_DIR among it,
+since the estimate step takes the route stage's adjustments from
+flow/routing.tcl) set by hand::
 
   RC_STEP=extract  openroad -exit scripts/rc_correlation.tcl
   python3 scripts/rc_correlation.py $RC_WORK --kit $PLATFORM_DIR/setRC.tcl \

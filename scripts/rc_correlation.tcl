@@ -68,14 +68,8 @@ if {$step eq "estimate"} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(ROUTE_CLOCK_LAYERS)
-  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  foreach {x0 y0 x1 y1 layer adjustment} $::env(ROUTE_REGION_ADJUSTMENTS) {
-    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
-  }
+  source $::env(FLOW_DIR)/routing.tcl
+  set_routing_adjustments $::env(ROUTE_SRAM_ADJUSTMENTS)
   set_thread_count 4
   global_route -congestion_iterations 15 -allow_congestion
 
