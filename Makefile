@@ -14,6 +14,10 @@ include $(PLATFORM_DIR)/config.mk
 export FLOW_DIR   := $(CURDIR)/flow
 export FLOW_BUILD ?= $(CURDIR)/build/flow
 
+# Folder whose final database and netlists the own checks read: the release's
+# build, or an ECO's (eco/eco.mk)
+CHECK_DIR ?= $(FLOW_BUILD)
+
 ORFS_WORK    := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 LOGS         := $(FLOW_BUILD)/logs

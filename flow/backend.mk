@@ -194,32 +194,38 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 # KLayout finds the LEFs from the DEF's folder, so the technology file is
 # written there. The DEF and the cell views are merged with the kit's seal
 # ring, notches inside nets are closed, then fill is drawn in the top cell.
-GDS_WORK := $(FLOW_BUILD)/gds
+# The recipe takes the build folder, so that an ECO's layout (eco/eco.mk) is
+# streamed the same way.
+gds_timed = /usr/bin/time -a -o $(1)/times.txt -f "$(2) %e s %M KB"
+
+define write_gds
+	@mkdir -p $(1)/gds $(1)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(1)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  $(call gds_timed,$(1),sealring) klayout -n sg13g2 -zz -r $(IHP_SCRIPTS)/sealring.py \
+	  -rd width=$$die -rd height=$$die -rd output=$(1)/gds/sealring.gds \
+	  > $(1)/logs/sealring.log 2>&1 || { tail -20 $(1)/logs/sealring.log; exit 1; }
+	$(call gds_timed,$(1),merge) klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(1)/final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file=$(1)/gds/sealring.gds -rd out_file=$(1)/gds/merged.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/merge.log 2>&1 \
+	  || { tail -20 $(1)/logs/merge.log; exit 1; }
+	$(call gds_timed,$(1),notches) klayout -zz -r flow/notches.py -rd source=$(1)/gds/merged.gds \
+	  -rd target=$(1)/gds/patched.gds > $(1)/logs/notches.log 2>&1 \
+	  || { tail -20 $(1)/logs/notches.log; exit 1; }
+	$(call gds_timed,$(1),fill) klayout -zz -r flow/fill.py -rd source=$(1)/gds/patched.gds \
+	  -rd target=$(1)/gds/filled.gds -rd top=$(DESIGN_NAME) > $(1)/logs/fill.log 2>&1 \
+	  || { tail -20 $(1)/logs/fill.log; exit 1; }
+	mv -f $(1)/gds/filled.gds $(1)/final.gds
+endef
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp | $(FLOW_BUILD)/final.def
-	@mkdir -p $(GDS_WORK) $(LOGS)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
-	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
-	die=$$(awk '/^DIEAREA/ {print $$7 / 1000.0; exit}' $(FLOW_BUILD)/final.def); \
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	  $(call timed,sealring) klayout -n sg13g2 -zz -r $(IHP_SCRIPTS)/sealring.py \
-	  -rd width=$$die -rd height=$$die -rd output=$(GDS_WORK)/sealring.gds \
-	  > $(LOGS)/sealring.log 2>&1 || { tail -20 $(LOGS)/sealring.log; exit 1; }
-	$(call timed,merge) klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(FLOW_BUILD)/final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file=$(GDS_WORK)/sealring.gds -rd out_file=$(GDS_WORK)/merged.gds \
-	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
-	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/merge.log 2>&1 \
-	  || { tail -20 $(LOGS)/merge.log; exit 1; }
-	$(call timed,notches) klayout -zz -r flow/notches.py -rd source=$(GDS_WORK)/merged.gds \
-	  -rd target=$(GDS_WORK)/patched.gds > $(LOGS)/notches.log 2>&1 \
-	  || { tail -20 $(LOGS)/notches.log; exit 1; }
-	$(call timed,fill) klayout -zz -r flow/fill.py -rd source=$(GDS_WORK)/patched.gds \
-	  -rd target=$(GDS_WORK)/filled.gds -rd top=$(DESIGN_NAME) > $(LOGS)/fill.log 2>&1 \
-	  || { tail -20 $(LOGS)/fill.log; exit 1; }
-	mv -f $(GDS_WORK)/filled.gds $@
+	$(call write_gds,$(FLOW_BUILD))
 
 routed-picture: $(FLOW_BUILD)/final.def
 	klayout -zz -r flow/routed_picture.py -rd source=$< -rd target=runs/routed.png \
@@ -230,9 +236,9 @@ routed-picture: $(FLOW_BUILD)/final.def
 # Skew and hold-buffer checks
 # ==============================================================================
 
-clock-skew: $(FLOW_BUILD)/final.odb
+clock-skew: $(CHECK_DIR)/final.odb
 	SKEW_DB=$< SKEW_LIMIT=$(SKEW_LIMIT) \
-	  $(OPENROAD) scripts/clock_skew.tcl | tee $(FLOW_BUILD)/reports/clock_skew.txt
+	  $(OPENROAD) scripts/clock_skew.tcl | tee $(CHECK_DIR)/reports/clock_skew.txt
 
 # One register clocked 0.8 ns late by added delay cells must be refused.
 clock-skew-bad: $(FLOW_BUILD)/cts.odb
@@ -242,9 +248,9 @@ clock-skew-bad: $(FLOW_BUILD)/cts.odb
 	  $(OPENROAD) scripts/clock_skew.tcl > $(LOGS)/clock_skew_bad.log 2>&1
 	grep "FAIL clock skew" $(LOGS)/clock_skew_bad.log
 
-hold-buffers: $(FLOW_BUILD)/final.odb
+hold-buffers: $(CHECK_DIR)/final.odb
 	HOLD_DB=$< HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
-	  $(OPENROAD) scripts/hold_buffers.tcl | tee $(FLOW_BUILD)/reports/hold_buffers.txt
+	  $(OPENROAD) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/reports/hold_buffers.txt
 
 # Delay cells named as hold buffers, worth 12% of the cell area, must be refused.
 hold-buffers-bad: $(FLOW_BUILD)/cts.odb

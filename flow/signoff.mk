@@ -2,7 +2,7 @@
 # signoff.mk  Full build to GDS, the sign-off command and the project's checks
 # ------------------------------------------------------------------------------
 
-FINAL_SCAN_REPORT := $(FLOW_BUILD)/reports/scan_final.txt
+FINAL_SCAN_REPORT := $(CHECK_DIR)/reports/scan_final.txt
 
 .PHONY: signoff signoff-run own-checks own-checks-bad final-scan-report \
         final-scan-sim final-sims
@@ -13,7 +13,7 @@ FINAL_SCAN_REPORT := $(FLOW_BUILD)/reports/scan_final.txt
 
 # The chains are traced again in the routed database, so that hold buffers
 # and any re-ordering by the later stages are seen.
-$(FINAL_SCAN_REPORT): $(FLOW_BUILD)/final.odb scripts/scan_report.py
+$(FINAL_SCAN_REPORT): $(CHECK_DIR)/final.odb scripts/scan_report.py
 	@mkdir -p $(@D)
 	openroad -python -no_init -no_splash -exit scripts/scan_report.py $< > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
@@ -22,11 +22,11 @@ $(FINAL_SCAN_REPORT): $(FLOW_BUILD)/final.odb scripts/scan_report.py
 final-scan-report: $(FINAL_SCAN_REPORT)
 	@cat $<
 
-final-scan-sim: $(FLOW_BUILD)/final.v $(FINAL_SCAN_REPORT)
+final-scan-sim: $(CHECK_DIR)/final.v $(FINAL_SCAN_REPORT)
 	@mkdir -p $(LOGS)
-	$(call timed,final-scan-sim) tests/scan/scan_sim.py $^ $(FLOW_BUILD)/scan_sim_final
+	$(call timed,final-scan-sim) tests/scan/scan_sim.py $^ $(CHECK_DIR)/scan_sim_final
 
-final-sims: $(FLOW_BUILD)/final.v
+final-sims: $(CHECK_DIR)/final.v
 	$(MAKE) --no-print-directory reset-sim mbist-gate-sim mbist-gate-stuck SIM_NETLIST=$<
 
 # Utilization and outline on the placed database, chain balance, shift and
@@ -46,9 +46,12 @@ own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad s
 
 # The command reads the synthesized netlist, the final database and the GDS
 # from build/flow, as signoff/frogmouth.toml names them, and a full run
-# records its figures in runs/signoff.csv.
+# records its figures in runs/signoff.csv. Its thread count is pinned so that
+# runs repeat.
+SIGNOFF_JOBS ?= 7
+
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # Both parts run side by side, each whatever the other gives, and the target
 # fails if either failed. The own checks' output is shown once they end.

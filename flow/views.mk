@@ -150,3 +150,32 @@ views-check-bad: $(VIEW_FILES)
 	grep "FAIL views: $(DESIGN_NAME)_fast.lib is missing" $(LOGS)/views_check_bad.log
 	grep "cannot read file .*$(DESIGN_NAME)_fast.lib" $(LOGS)/views_check_bad.log
 	rm -rf $(VIEWS_BAD)
+
+# ==============================================================================
+# Release manifest
+# ==============================================================================
+
+RELEASE          ?= 1.0
+RELEASE_MANIFEST := runs/release_$(RELEASE)_manifest.txt
+
+.PHONY: manifest manifest-bad
+
+# The views are read where they lie, so that the manifest can never start a
+# stage. LAYOUT_RUN names the run that built them.
+manifest:
+	test -n "$(LAYOUT_RUN)" || { echo "FAIL manifest: LAYOUT_RUN is not given"; exit 1; }
+	python3 scripts/release_manifest.py --views $(VIEWS) --release $(RELEASE) --run "$(LAYOUT_RUN)" \
+	  --generator "scripts/release_manifest.py (make manifest)" $(notdir $(VIEW_FILES)) \
+	  > $(RELEASE_MANIFEST).new || { rm -f $(RELEASE_MANIFEST).new; exit 1; }
+	mv -f $(RELEASE_MANIFEST).new $(RELEASE_MANIFEST)
+	cat $(RELEASE_MANIFEST)
+
+# A copy of the views without the LEF must be refused.
+manifest-bad:
+	@mkdir -p $(LOGS)
+	rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	cp -l $(filter-out %.lef,$(VIEW_FILES)) $(VIEWS_BAD)
+	! python3 scripts/release_manifest.py --views $(VIEWS_BAD) --release $(RELEASE) --run check \
+	  --generator check $(notdir $(VIEW_FILES)) > $(LOGS)/manifest_bad.log 2>&1
+	grep "FAIL manifest: $(DESIGN_NAME).lef is missing" $(LOGS)/manifest_bad.log
+	rm -rf $(VIEWS_BAD)

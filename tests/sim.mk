@@ -5,17 +5,20 @@
 SIM_BUILD   := $(CURDIR)/build/sims
 SIM_NETLIST ?= $(FLOW_BUILD)/stitch.v
 STUCK_SRAM  := u_core.u_site2.u_map.u_ram
+DESIGN_JSON ?= design.json
 
 .PHONY: reset-sim reset-sim-bad mbist-gate-sim mbist-gate-sim-bad mbist-gate-stuck \
         scan-order scan-capture-sim scan-capture-sim-bad test-logs
 
-# The layout run that made the netlists, named in the kept logs
-LAYOUT_RUN ?= R12
+# The layout run that made the netlists, as runs/runs.rst names it, given on
+# the command line (make test-logs LAYOUT_RUN=R13)
+LAYOUT_RUN ?=
 
-# Layout run, commit and netlist at the head of a kept log
-run_header = echo "Layout run $(LAYOUT_RUN), commit $$(git rev-parse --short HEAD)$$(test -z \
+# Layout run, commit and netlist at the head of a kept log, with paths
+# relative to the checkout
+run_header = echo "Layout run $(or $(LAYOUT_RUN),not named), commit $$(git rev-parse --short HEAD)$$(test -z \
   "$$(git status --porcelain -- tests)" || echo ', tests/ with uncommitted changes')"; \
-  echo "Netlist $(1), sha256 $$(sha256sum < $(1) | cut -c1-16)"
+  echo "Netlist $(patsubst $(CURDIR)/%,%,$(1)), sha256 $$(sha256sum < $(1) | cut -c1-16)"
 
 # ==============================================================================
 # Four-state reset simulation
@@ -23,7 +26,7 @@ run_header = echo "Layout run $(LAYOUT_RUN), commit $$(git rev-parse --short HEA
 
 reset-sim: $(SIM_NETLIST)
 	@mkdir -p $(LOGS)
-	$(call timed,reset-sim-rtl) tests/reset/reset_sim.py --work $(SIM_BUILD)/reset_rtl
+	$(call timed,reset-sim-rtl) tests/reset/reset_sim.py --design $(DESIGN_JSON) --work $(SIM_BUILD)/reset_rtl
 	$(call timed,reset-sim-netlist) tests/reset/reset_sim.py --netlist $< \
 	  --work $(SIM_BUILD)/reset_netlist
 
@@ -76,11 +79,11 @@ mbist-gate-stuck: $(SIM_NETLIST)
 
 # The netlists and the chain report are read where they lie, not made, so
 # that no flow stage is rebuilt for a simulation.
-CAPTURE_NETLIST   ?= $(FLOW_BUILD)/final.v
-CAPTURE_DATABASE  ?= $(FLOW_BUILD)/final.odb
-CAPTURE_REFERENCE ?= $(FLOW_BUILD)/synth.v
-CAPTURE_REPORT    ?= $(FLOW_BUILD)/reports/scan_final.txt
-CAPTURE_ORDER     := $(FLOW_BUILD)/reports/scan_order_final.txt
+CAPTURE_NETLIST   ?= $(CHECK_DIR)/final.v
+CAPTURE_DATABASE  ?= $(CHECK_DIR)/final.odb
+CAPTURE_REFERENCE ?= $(CHECK_DIR)/synth.v
+CAPTURE_REPORT    ?= $(CHECK_DIR)/reports/scan_final.txt
+CAPTURE_ORDER     := $(CHECK_DIR)/reports/scan_order_final.txt
 CAPTURE_PATTERNS  ?= 64
 
 capture_sim = tests/scan/scan_capture_sim.py --netlist $(CAPTURE_NETLIST) \

@@ -26,6 +26,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--work", type=Path, required=True)
 parser.add_argument("--netlist", type=Path)
 parser.add_argument("--trst-high", action="store_true")
+parser.add_argument("--design", type=Path, default=ROOT / "design.json")
 options = parser.parse_args()
 options.work.mkdir(parents=True, exist_ok=True)
 
@@ -42,7 +43,7 @@ try:
         if not srams:
             fail(f"{options.netlist} holds no SRAM")
     else:
-        description = json.loads((ROOT / "design.json").read_text())
+        description = json.loads(options.design.read_text())
         design = [ROOT / name for name in description["files"]]
         kit_models.require_files(design + [BENCH])
         srams = description["macros"]

@@ -365,8 +365,14 @@ for job in range(options.jobs):
             print(line)
 
 patterns, bits, mismatches, unknown_read, unknown_expected = totals
-print(f"scan_capture_sim: netlist {options.netlist}")
-print(f"scan_capture_sim: reference {options.reference}")
+# Paths relative to the checkout, so that kept logs name no machine folder
+def shown_path(path):
+    path = Path(path).absolute()
+    return path.relative_to(Path.cwd()) if path.is_relative_to(Path.cwd()) else path
+
+
+print(f"scan_capture_sim: netlist {shown_path(options.netlist)}")
+print(f"scan_capture_sim: reference {shown_path(options.reference)}")
 print(f"scan_capture_sim: {len(chained)} chain flops, {len(unchained)} flops on no chain "
       f"copied to the reference, {len(netlist_srams)} SRAM outputs copied")
 print(f"scan_capture_sim: {patterns} patterns, {bits} bits compared, {mismatches} mismatches "
