@@ -133,3 +133,4 @@ include flow/views.mk
 include tests/sim.mk
 include constraints/ci.mk
 include model/model.mk
+include eco/eco.mk

@@ -124,3 +124,50 @@ C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows who
                   miss.                                                 left names every pad and port it covers, and       capacitance reports hold
                                                                         states that no internal pin is over.               no internal pin
 ======  ========  ====================================================  =================================================  ===========================
+
+3. Review of ECO 1
+==================
+
+Before the RTL patch of ECO 1 (doc/eco1.rst), its plan was reviewed by a
+reviewer who had no part in it and was given the requirements, the change
+request and the plan. The cases were worked against the RTL and against
+release 1.0's placed and clock-tree databases. The table below gives each
+finding, its fix and the test or run that covers it.
+
+======  ========  ====================================================  =================================================  ===========================
+ID      Severity  Failing case                                          Fix                                                Covered by
+======  ========  ====================================================  =================================================  ===========================
+E-1     serious   The register file lies on both sides of the program   Two groups, placed below and above the SRAM by     ECO patch stage: global
+                  SRAM. Placed at the centre of its pins, an enable     anchor registers. Release nets that only gain a    route overflow and
+                  flop landed on the SRAM, and 13 release nets that     pin keep their wires. Four new nets and one        detailed-route markers,
+                  gain a pin and cross it would have been routed        branch cross the SRAM.                             sign-off antenna and
+                  again in full.                                                                                           routing checks
+E-2     minor     The plan put diodes beside new gates only, so a       Every gate of a net routed again whose pins span   sign-off antenna check on
+                  release gate on a long net routed again had none.     more than 100 um gets a diode, as in the flow's    the ECO database
+                                                                        ECO rounds.
+E-3     serious   Release 1.0's spi run writes 000Bh as an unmapped     The patch moves the unmapped probe to 000Ch and    every release 1.0 run on
+                  address and expects 0. With the patch it reads 7h,    adds IRQ_ENABLE to the reset values that the       the patched RTL
+                  and irq and STATUS.IRQ rise on DONE and CAM_OVF.      bench checks.
+E-4     serious   interface.rst 5.4 refused a write to 0003h to 0013h   The row names 0003h to 000Ah and 0010h to 0013h,   test=irq_sources (write
+                  while RUNNING, which covers 000Bh, while the plan     and a row says that an IRQ_ENABLE write acts and   during a program, REFUSED
+                  never refuses it.                                     leaves REFUSED as it is.                           stays 0)
+E-5     minor     The plan's rule for a write meeting a condition's     The rule is stated against each condition's own    test=irq_sources (edge
+                  change read as irq at E + 1 where the RTL gives       register, and the write latency is given at the    counts)
+                  E + 2 for DONE, and latencies were given from an      pins: the fifth or sixth clk edge after SCK edge
+                  internal net.                                         56.
+E-6     minor     Only two chains have 780 flops, so the third new      Each new flop joins one of the shortest chains     ECO chain report (7 of 781,
+                  flop cannot join a chain of 780.                      where it adds the least wire.                      1 of 782), shift and
+                                                                                                                           capture simulations
+E-7     minor     The register file's reset copy is on a chain. A       The specification says the TAP reset leaves        documented; no test
+                  shift can leave it at 0, and leaving test mode        IRQ_ENABLE alone outside test mode, and the        (release 1.0 behaves the
+                  through the TAP reset then resets IRQ_ENABLE.         tester gives a capture clock or rst_n first.       same for every register)
+E-8     minor     The nets_rerouted bound of 150 rests on an estimate:  The planned count is 75 to 80 with the extra       sign-off frozen check and
+                  clock, reset and scan enable may be three nets        tree nets. The bound stays at 150 and the ECO      goals on the ECO database
+                  each, and the rounds and the router add nets.         run's figure is recorded against it.
+======  ========  ====================================================  =================================================  ===========================
+
+The reviewer found these sound: the irq timing (6.78 ns of setup slack on the
+irq D input with ideal clocks, and the pad path unchanged), each reset alone,
+the first frame after each reset, the logic patch against the patched RTL,
+the inverted bit 0, the clock leaves with room (734 of 1,058) and the room in
+the rows beside the patch.

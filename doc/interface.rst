@@ -361,7 +361,9 @@ time.
 -------------
 
 The registers are 32 bits wide, at 16-bit word addresses. Unused bits read 0,
-and unmapped addresses read 0 and ignore writes. The table below gives the map.
+and unmapped addresses read 0 and ignore writes. The table below gives the map
+of release 1.1. Release 1.0 lacks IRQ_ENABLE, reads 000Bh as an unmapped
+address and raises irq on the LOG condition alone.
 
 =================  =================  =====  ============================================
 Address            Name               Type   Fields
@@ -379,6 +381,8 @@ Address            Name               Type   Fields
 0009h              TCCS               RW     [7:0] idle bus cycles after a re-read column
                                              change, reset 4
 000Ah              LOG_THRESHOLD      RW     [9:0] records that raise irq, reset 256
+000Bh              IRQ_ENABLE         RW     0 LOG, 1 DONE, 2 CAM_OVF: the conditions
+                                             that raise irq (5.5), reset 1h
 0010h+K            PIN_MAPK           RW     [23:0] pin map of site K, reset FAC688h
 0018h+K            LOG_COUNTK         RO     [9:0] records held, 16 full, 17 lost
 001Ch+K            SITE_STATUSK       RO     [15:0] codewords judged (clean ones too),
@@ -424,8 +428,10 @@ address or resource.
 Case                                             Outcome
 ===============================================  ==============================================
 Write to PROGRAM, SKIP_MAP or a register 0003h   Refused: no effect, REFUSED set. A read of
-to 0013h while RUNNING or MBIST is set           PROGRAM or SKIP_MAP in that state returns 0
-                                                 and sets REFUSED.
+to 000Ah or 0010h to 0013h while RUNNING or      PROGRAM or SKIP_MAP in that state returns 0
+MBIST is set                                     and sets REFUSED.
+Write to IRQ_ENABLE while RUNNING or MBIST is    Takes effect, REFUSED unchanged.
+set
 START while RUNNING or MBIST is set              Refused, REFUSED set. Other CONTROL bits of
                                                  the same write still act.
 LOG read while MBIST is set                      Refused: returns 0, REFUSED set. A LOG read
@@ -457,6 +463,47 @@ rst_n during an MBIST run                        The run stops and does not rest
 rst_n during an SPI frame                        The rest of the frame is discarded (4.1).
 rst_n during traffic                             Ports go idle at once; FIFOs are emptied.
 ===============================================  ==============================================
+
+5.5 Interrupt
+-------------
+
+irq is high while any condition that IRQ_ENABLE enables holds, and STATUS.IRQ
+reads irq. The table below gives the conditions. With IRQ_ENABLE at its reset
+value, irq is release 1.0's.
+
+=====  =======  ==================================================================
+Bit    Name     Condition
+=====  =======  ==================================================================
+0      LOG      a logger holds LOG_THRESHOLD records or more, or is full (9)
+1      DONE     STATUS.DONE
+2      CAM_OVF  any bit of STATUS.CAM_OVF
+=====  =======  ==================================================================
+
+irq is a register output, and the DONE and CAM_OVF conditions are taken from
+the STATUS copy that a read returns, so irq never rises before STATUS shows
+its cause. With core edges counted from the edge that sets a condition's own
+register, the table below gives the edge at which irq follows.
+
+===================================  ===================================================
+Event                                irq follows at
+===================================  ===================================================
+LOG condition changes at edge E      E + 1
+DONE set by HALT, or cleared by      E + 2
+START, at edge E
+A CAM overflow flag set, or cleared  E + 2
+by CAM_CLEAR or the core reset, at
+edge E
+IRQ_ENABLE written at edge E         E + 1, which is the fifth rising clk edge after
+                                     SCK edge 56 of the frame, or the sixth when the
+                                     request synchronizer misses its first sample
+===================================  ===================================================
+
+A write of IRQ_ENABLE on the edge where a condition's register changes needs
+no order of its own, because irq takes both registers as they stand after that
+edge. A write that meets DONE being set on edge E raises irq at E + 2, once the
+STATUS copy shows DONE. The core reset clears IRQ_ENABLE to 1h and irq at
+once. Outside test mode the TAP reset leaves IRQ_ENABLE alone, and a frame cut
+before SCK edge 56 writes nothing.
 
 6. Instructions
 ===============
@@ -593,6 +640,6 @@ Bits     Field           Meaning
 5:0      spare           0
 =======  ==============  ====================================================
 
-A TIMEOUT record has zero codeword, errors and retries. The irq output is high
-while any logger holds LOG_THRESHOLD records or more, or is full. LOG_CLEAR
-empties every logger and clears the full and lost flags.
+A TIMEOUT record has zero codeword, errors and retries. The LOG condition of
+irq (5.5) holds while any logger holds LOG_THRESHOLD records or more, or is
+full. LOG_CLEAR empties every logger and clears the full and lost flags.

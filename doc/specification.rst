@@ -490,3 +490,29 @@ and the extra latency is not seen at the pins.
 
 The synthesis and placement figures are kept in runs/ and in the README, each
 with the run that made it.
+
+11. Release 1.1: interrupt sources
+==================================
+
+Release 1.1 is release 1.0 with ECO 1, which adds IRQ_ENABLE at 000Bh (read
+and write, reset to 1h by the core reset) to the register file. Its bits
+enable three conditions of irq: the fail-record condition of release 1.0 (LOG,
+bit 0), STATUS.DONE (bit 1) and any CAM overflow flag (CAM_OVF, bit 2). A write
+of IRQ_ENABLE is never refused. With the reset value, irq behaves as in release
+1.0. The table below gives the latency to the irq pad in core cycles, counted
+from the edge that sets each condition's register.
+
+=====================================  ================================================
+Source                                 irq follows
+=====================================  ================================================
+LOG condition                          one cycle later
+DONE, CAM overflow flag                two cycles later, one cycle after the STATUS copy
+IRQ_ENABLE write                       one cycle after the register, which is the fifth
+                                       clk edge after SCK edge 56, or the sixth
+=====================================  ================================================
+
+A write that meets a condition's change takes both as they stand after the
+edge, so no order is defined between them (doc/interface.rst, 5.5). The
+change is made by a scripted ECO on release 1.0's routed database, whose plan
+is doc/eco1.rst. Release 1.0's RTL, constraints and flow are unchanged, and
+the patch to the RTL and testbench is eco/irq_sources.patch.

@@ -53,13 +53,19 @@ SIGNOFF_JOBS ?= 7
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
-# Both parts run side by side, each whatever the other gives, and the target
-# fails if either failed. The own checks' output is shown once they end.
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-	@mkdir -p $(LOGS)
+# Release 1.0 and then ECO 1 are built. Both sign-off runs and both sets of
+# own checks then run side by side, each whatever the others give, and the
+# target fails if any of them failed. The logs are shown once they end.
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1-layout
+	@mkdir -p $(LOGS) $(ECO_LOGS)
 	failed=0; \
-	$(MAKE) --no-print-directory -k own-checks > $(LOGS)/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory -k own-checks > $(LOGS)/own-checks.log 2>&1 & release_checks=$$!; \
+	$(MAKE) --no-print-directory -k eco1-own-checks > $(ECO_LOGS)/own-checks.log 2>&1 & eco_checks=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff-run > $(ECO_LOGS)/signoff.log 2>&1 & eco_signoff=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed=1; \
-	wait $$checks || { failed=1; echo "own checks: FAILED"; }; \
-	cat $(LOGS)/own-checks.log; \
+	wait $$eco_signoff || { failed=1; echo "ECO 1 sign-off run: FAILED"; }; \
+	cat $(ECO_LOGS)/signoff.log; \
+	wait $$release_checks || { failed=1; echo "own checks: FAILED"; }; \
+	wait $$eco_checks || { failed=1; echo "ECO 1 own checks: FAILED"; }; \
+	cat $(LOGS)/own-checks.log $(ECO_LOGS)/own-checks.log; \
 	exit $$failed

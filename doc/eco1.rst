@@ -1,0 +1,188 @@
+=========================================
+Frogmouth-PBC ECO 1: interrupt sources
+=========================================
+
+ECO 1 adds the register IRQ_ENABLE, which lets the host take an interrupt when
+a program ends or a CAM overflows as well as on the fail-record condition of
+release 1.0. Release 1.1 is release 1.0 with this ECO. The change is made on
+release 1.0's routed database by a script, and release 1.0's RTL, constraints
+and flow stay as they are, so that the build still makes release 1.0 first.
+
+1. Function
+===========
+
+1.1 Register
+------------
+
+IRQ_ENABLE is at 000Bh, read and write, and is reset to 0000_0001h by the core
+reset. The table below gives its fields. Bits 31:3 read 0 and ignore writes.
+
+=====  =======  ==================================================================
+Bit    Name     Condition that holds irq high while the bit is 1
+=====  =======  ==================================================================
+0      LOG      a logger holds LOG_THRESHOLD records or more, or is full
+1      DONE     STATUS.DONE is set
+2      CAM_OVF  the CAM overflow flag of a site is set (any of STATUS.CAM_OVF)
+=====  =======  ==================================================================
+
+A write of IRQ_ENABLE is never refused. It acts while RUNNING or MBIST is set,
+and leaves REFUSED as it is, unlike a write of registers 0003h to 000Ah or
+0010h to 0013h, because the host may enable DONE after it has started a
+program. With the reset value, irq is exactly release 1.0's.
+
+1.2 Timing of irq
+-----------------
+
+irq is a register output. With core edges counted from the edge that sets a
+condition's own register, irq rises or falls as the table below gives. The DONE
+and CAM_OVF conditions are taken from the STATUS copy that the register file
+keeps (``status_held``), which the host reads as STATUS, so that irq never
+rises before STATUS shows its cause.
+
+===================================  =============  ===========================
+Event                                Register set   irq changes at
+===================================  =============  ===========================
+LOG condition changes                logger, E      E + 1 (as release 1.0)
+DONE set or cleared by START         sequencer, E   E + 2
+CAM overflow set or cleared          CAM, E         E + 2
+IRQ_ENABLE written                   E (reg_req     E + 1
+                                     at E - 1)
+===================================  =============  ===========================
+
+At the pins, irq follows a write of IRQ_ENABLE at the fifth rising ``clk``
+edge after the rising SCK edge 56 of the write frame, or at the sixth when
+the request synchronizer misses its first sample. irq is valid at the pad in
+the core cycle after the edge that sets it, since its output path is timed
+against a zero output delay (section 5 of the specification).
+
+At every edge, irq takes the IRQ_ENABLE bits and the three conditions as
+their registers held them just before that edge. For DONE and CAM_OVF those
+registers are the STATUS copy, which follows the sequencer and the CAMs by one
+edge. A write of IRQ_ENABLE that lands on edge E, the edge where DONE is set,
+therefore raises irq at E + 2, when the STATUS copy shows DONE. A write that
+lands on the same edge as the STATUS copy of a condition changes both at
+once, and irq follows both at E + 1.
+
+1.3 Resets
+----------
+
+IRQ_ENABLE is in the register file's reset domain (copy 12 of the core reset).
+rst_n low returns it to 0000_0001h and clears irq at once. An SPI frame cut by
+rst_n or by ``spi_cs_n`` before SCK edge 56 writes nothing. Outside test mode
+the TAP reset does not touch it. In test mode its flops are on the scan chains
+like every other core flop, and the register file's reset copy is one of them,
+so leaving test mode through the TAP reset can clear IRQ_ENABLE if a shift left
+that copy at 0. The tester gives one capture clock, or pulses ``rst_n``, before
+it leaves test mode.
+
+2. Logic patch
+==============
+
+In the synthesized netlist of the patched RTL, the fan-in cones of the seven
+changed registers (``reg_rdata[2:0]``, ``irq`` and ``irq_enable[2:0]``) hold
+453 gates, since they take in the whole register read mux of three bits and
+the logger comparators behind ``irq``. Copying them would replace that many
+routed gates. The patch is written instead against nets that release 1.0
+already has, and the equivalence check proves the patched database against
+the synthesized netlist of the patched RTL, register by register. The table
+below gives each new function.
+
+==============================  ===================================================
+Net or register                 Function
+==============================  ===================================================
+``irq_enable_write``            ``reg_req & reg_write & (reg_addr == 000Bh)``
+``irq_enable[2:0]``             new flops, loaded from ``reg_wdata[2:0]`` on
+                                ``irq_enable_write``, bit 0 held inverted with a
+                                reset to 0, as synthesis keeps a register whose
+                                reset value is 1
+``irq`` D input                 ``log & irq_enable[0] | status_held[1] &
+                                irq_enable[1] | (|status_held[23:20]) &
+                                irq_enable[2]``, where ``log`` is release 1.0's
+                                D input
+``reg_rdata[k]`` D input        release 1.0's D input OR ``local_ready &
+                                select_register_space & (select_register ==
+                                0Bh) & irq_enable[k]``, for k = 0 to 2
+==============================  ===================================================
+
+The read term is exact because release 1.0's read of 000Bh loads 0 into
+``reg_rdata`` in the cycle where ``local_ready`` is high. The patch has about
+20 logic gates and three flops. No gate of release 1.0 loses all its loads, so
+none is removed.
+
+3. Layout
+=========
+
+3.1 Start and placement
+-----------------------
+
+The register file lies on both sides of the program SRAM (x 990 to 1,775 um,
+y 1,175 to 1,367 um on the die). The SPI target's request registers, the read
+selects that ``local_ready`` and ``select_register_space`` give, and
+``reg_rdata`` are below it, and ``irq``, the STATUS copies of DONE and three
+CAM flags and ``select_register[4:1]`` are above it. Over the SRAM only
+TopMetal1 runs across it, and the way round its east end is about 570 um
+longer. The patch is therefore split in two groups, each placed beside a
+register of its own side. The write decode, the enable register and the read
+terms are placed below the SRAM, and the irq terms and the register-select
+decode above it, so that four new nets cross (the three enable bits and the
+select) and one release net gains a branch across it (``status_held[22]``).
+
+The ECO starts from release 1.0's final database. Its fill cells are removed,
+each new cell is put on its anchor register, and the detailed placer moves the
+new cells into free sites with every release cell locked. The final stage of
+the flow fills the rows again. The rows beside ``reg_rdata`` are 57% used,
+with about 3,100 um2 free, and the patch needs about 400 um2.
+
+3.2 Clock, reset and scan
+-------------------------
+
+Each new flop takes the clock from the nearest leaf net of the core clock tree
+that has fewer than eight loads, since the kit's fan-out limit holds on clock
+nets, its reset from the register file's reset tree, and ``scan_en`` from the
+nearest scan-enable net with room. Release 1.0 has two chains of 780 flops
+and six of 781. Each new flop in turn joins one of the shortest chains,
+between the two consecutive core-clock flops for which the added wire is
+least, so the chains end at seven of 781 and one of 782.
+
+3.3 Routing
+-----------
+
+New nets and nets that lost a pin are routed again from their guides, by
+incremental global routing and detailed routing with the route stage's layers
+and adjustments. A release net that only gains a pin keeps its wires and gets
+a branch, because 13 such nets already cross the program SRAM, where release
+1.0's rerouted nets left shorts against the SRAM's supply shapes (runs R9 and
+T5). Each gate on a net routed again whose pins span more than 100 um gets a
+diode beside it, as in the flow's ECO rounds. The patch is judged at global
+routing and stops there on any overflow. The database is then extracted, and
+the flow's ECO rounds (flow/eco.tcl) repair antennas, hold and slew on the
+extracted wires until a round changes nothing.
+
+3.4 Bounds
+----------
+
+About 45 to 50 existing nets gain or change pins (16 address bits, 3 data
+bits, the request, write and read selects, 5 STATUS copies, 4 D inputs, up to
+three nets each of clock, reset and scan enable, and 3 chain links) and about
+27 nets are new. The detailed router also moves neighbouring wires where it
+needs their tracks, and the ECO rounds route their diodes' and delay cells'
+nets again. The bounds below are the ECO's goals.
+
+================  ======  ====================================================
+Figure            Bound   Reason
+================  ======  ====================================================
+cells_added       150     the change request's bound
+cells_moved       0       no start cell moves
+nets_rerouted     150     about 75 planned nets, and as many again
+================  ======  ====================================================
+
+4. Verification
+===============
+
+Every testbench run of release 1.0 runs on the patched RTL, with a new run for
+the interrupt sources: each source alone, all together, an enable written while
+its condition is high, rst_n in mid-traffic, a TAP reset and an SPI frame cut
+by ``spi_cs_n``, and a write of IRQ_ENABLE in the first frame after each reset
+ends. Mutants and coverage run on the patched RTL. The sign-off command runs
+on the ECO's database with its own configuration (signoff/frogmouth_eco1.toml),
+and the own checks run on its final database and netlist.
