@@ -9,6 +9,9 @@ ECO_LOGS   := $(ECO_FLOW)/logs
 ECO_PATCH  := eco/irq_sources.patch
 ECO_CONFIG := signoff/frogmouth_eco1.toml
 
+# Layers closed over the program SRAM to the patch's global routes
+export ECO1_CLOSED_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
+
 # The RTL list of the release, taken from the patched copy
 ECO_VERILOG = $(patsubst $(PROJECT_ROOT)/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
 
@@ -30,7 +33,7 @@ $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/source.stamp $(wildcard constraints/*.sdc
 
 $(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl $(TIMING_SCRIPTS) \
                          flow/routing.tcl flow/extract.tcl flow/timing.tcl FORCE
-	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ROUTE_SRAM_ADJUSTMENTS) \
+	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_CLOSED_LAYERS) $(ROUTE_SRAM_ADJUSTMENTS) \
 	  $(ECO_SRAM_ADJUSTMENTS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_REGION_ADJUSTMENTS))
 
 $(ECO_FLOW)/rounds.stamp: $(ECO_FLOW)/patch.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl FORCE

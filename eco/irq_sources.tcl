@@ -56,6 +56,20 @@ proc output_of {name} {
 remove_fillers
 
 set_routing_adjustments [concat $::env(ROUTE_SRAM_ADJUSTMENTS) $::env(ECO_SRAM_ADJUSTMENTS)]
+
+# A trial of this patch on R13's routed database sent the enable nets across
+# the program SRAM on Metal5 and TopMetal1, and its detailed routing took 24
+# passes to come down to two shorts there, against the SRAM's supply shapes.
+# The SRAM's outline is closed from Metal4 up for the
+# patch's global routes, so that its new nets run round the SRAM's ends. The
+# release's wires over the SRAM stay as they are.
+set program_ram [[$block findInst u_core.u_sequencer.u_program.u_ram] getBBox]
+set program_ram_um [lmap value [list [$program_ram xMin] [$program_ram yMin] [$program_ram xMax] [$program_ram yMax]] {
+  expr {double($value) / $dbu}
+}]
+foreach layer $::env(ECO1_CLOSED_LAYERS) {
+  set_global_routing_region_adjustment $program_ram_um -layer $layer -adjustment 1.0
+}
 set_thread_count $::env(NUM_CORES)
 global_route -start_incremental
 
@@ -493,6 +507,25 @@ if {[file exists $reports/eco1_congestion.rpt]} {
   close $stream
 }
 puts "eco1: global route, $overflow congested edges"
+
+# Guide length of each net routed again, by layer, and the part over the
+# program SRAM, where release 1.0's rerouted nets broke antenna rules on
+# TopMetal1 and shorted against the SRAM's supply shapes
+dict for {name net} $rerouted_nets {
+  set lengths [dict create]
+  set over_ram 0.0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer [[$guide getLayer] getName]
+    set length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    dict incr lengths $layer [expr {int($length)}]
+    if {[$box xMax] > [$program_ram xMin] && [$box xMin] < [$program_ram xMax]
+        && [$box yMax] > [$program_ram yMin] && [$box yMin] < [$program_ram yMax]} {
+      set over_ram [expr {$over_ram + $length}]
+    }
+  }
+  puts [format "eco1: guides of %-40s %s, %.0f um over the program SRAM" $name $lengths $over_ram]
+}
 if {$overflow > 0} {
   write_db $::env(FLOW_BUILD)/patch_failed.odb
   error "eco1: global routing of the patch overflows, see $reports/eco1_congestion.rpt"
