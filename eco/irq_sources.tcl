@@ -131,12 +131,12 @@ set patch {
   sg13g2_inv_1    enable0             u_core.u_config.reg_rdata[1]
     {A enable0_n Y enable0}
 
-  sg13g2_nand4_1  select_n            u_core.u_config.select_register[3]
-    {A @u_core.u_config.select_register[3] B @u_core.u_config.select_register[1] C @u_core.u_config.select_lane[0] D @u_core.u_config.select_register_space Y select_n}
-  sg13g2_nor3_1   select              u_core.u_config.select_register[3]
-    {A select_n B @u_core.u_config.select_register[4] C @u_core.u_config.select_register[2] Y select}
-  sg13g2_and2_1   read_enable         u_core.u_config.local_ready
-    {A select B @u_core.u_config.local_ready X read_enable}
+  sg13g2_nand2_1  select_high_n       u_core.u_config.select_register[3]
+    {A @u_core.u_config.select_register[3] B @u_core.u_config.select_register[1] Y select_high_n}
+  sg13g2_nor3_2   select_high         u_core.u_config.select_register[3]
+    {A select_high_n B @u_core.u_config.select_register[4] C @u_core.u_config.select_register[2] Y select_high}
+  sg13g2_and4_1   read_enable         u_core.u_config.local_ready
+    {A select_high B @u_core.u_config.select_lane[0] C @u_core.u_config.select_register_space D @u_core.u_config.local_ready X read_enable}
   sg13g2_a21o_1   read_data0          u_core.u_config.reg_rdata[0]
     {A1 read_enable A2 enable0 B1 %old_data0 X read_data0}
   sg13g2_a21o_1   read_data1          u_core.u_config.reg_rdata[1]
@@ -162,9 +162,79 @@ set enable_flops {
   u_core.u_config.irq_enable\[2\]$_DFFE_PN0P_ enable_next2 enable2
 }
 
-proc patch_net {name} {
+# A register's output is tapped on the copy that the release's buffers make
+# nearest the new cell. A tap more than ECO1_TAP_SPAN um from that copy's
+# nearest pin gets a buffer beside that pin: run R13's first trial tapped
+# select_lane[0] on its flop's own net across the die, and the 0.23 pF
+# branch took 0.46 ns off every register read through that flop.
+proc register_copies {name} {
+  set found {}
+  set queue [list [output_of $name]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+        set output [$cell findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc nearest_pin {net x y} {
+  set best {}
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $px $py]
+      set best_distance $distance
+    }
+  }
+  list $best [expr {$best_distance / double($::dbu)}]
+}
+
+set tap_buffers [dict create]
+proc register_tap {name anchor} {
+  lassign [[register $anchor] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach net [register_copies $name] {
+    lassign [nearest_pin $net $x $y] at distance
+    if {$distance < $best_distance} {
+      set best $net
+      set best_at $at
+      set best_distance $distance
+    }
+  }
+  if {$best_distance <= $::env(ECO1_TAP_SPAN)} {
+    return $best
+  }
+  if {![dict exists $::tap_buffers [$best getName]]} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] eco1_tap_[dict size $::tap_buffers]]
+    [$buffer findITerm A] connect $best
+    set output [odb::dbNet_create $::block [$buffer getName]_net]
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$best_at
+    $buffer setPlacementStatus PLACED
+    lappend ::new_cells $buffer
+    touch $best
+    touch $output
+    dict set ::tap_buffers [$best getName] $output
+    puts [format "eco1: %s tapped by a buffer %.0f um from %s" [$best getName] $best_distance $anchor]
+  }
+  dict get $::tap_buffers [$best getName]
+}
+
+proc patch_net {name {anchor ""}} {
   if {[string index $name 0] eq "@"} {
-    return [output_of [string range $name 1 end]]
+    return [register_tap [string range $name 1 end] $anchor]
   }
   if {[string index $name 0] eq "%"} {
     return [dict get $::nets [string range $name 1 end]]
@@ -184,7 +254,7 @@ set new_cells {}
 foreach {master name anchor pins} $patch {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco1_$name]
   foreach {pin net} $pins {
-    set net [patch_net $net]
+    set net [patch_net $net $anchor]
     [$inst findITerm $pin] connect $net
     touch $net
   }
