@@ -239,8 +239,10 @@ proc patch_net {name {anchor ""}} {
   if {[string index $name 0] eq "%"} {
     return [dict get $::nets [string range $name 1 end]]
   }
+  # Nets are named apart from the cells, since a netlist cannot give a
+  # net and an instance one name
   if {![dict exists $::nets $name]} {
-    dict set ::nets $name [odb::dbNet_create $::block eco1_$name]
+    dict set ::nets $name [odb::dbNet_create $::block eco1_${name}_net]
   }
   dict get $::nets $name
 }
