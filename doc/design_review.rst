@@ -120,9 +120,11 @@ C-6     serious   Fill left Activ, Metal1 and Metal2 below their        flow/fil
 C-7     minor     Two clock pins had 256 ps of slew at the typical      A register across an SRAM from its clock driver    R9 sign-off: 110 ps. R12:
                   corner against 150 ps.                                gets a buffer beside it in the tree stage, and a   sign-off clocks and slew
                                                                         clock buffer with a slow edge becomes buf_16.      pass; own skew 0.333 ns
-C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows whose items pass were removed; the one row    signoff/pending; R12's
-                  miss.                                                 left names every pad and port it covers, and       capacitance reports hold
-                                                                        states that no internal pin is over.               no internal pin
+C-8     minor     Catch-all rows in signoff/pending would hide a new    Rows whose items pass were removed; the one row    signoff/pending; R13's
+                  miss.                                                 left names the 65 pins it covers (the 32 DQ pads,  capacitance reports: 65
+                                                                        their ports and spi_miso's pad), the 22 pads       pins over, no internal pin
+                                                                        that pass, and states that no internal pin is
+                                                                        over.
 ======  ========  ====================================================  =================================================  ===========================
 
 3. Review of ECO 1

@@ -105,9 +105,20 @@ Net or register                 Function
 ==============================  ===================================================
 
 The read term is exact because release 1.0's read of 000Bh loads 0 into
-``reg_rdata`` in the cycle where ``local_ready`` is high. The patch has about
-20 logic gates and three flops. No gate of release 1.0 loses all its loads, so
-none is removed.
+``reg_rdata`` in the cycle where ``local_ready`` is high. The register select
+is split in two: ``select_register[4:1]`` are decoded above the program SRAM,
+where those flops lie, and the result meets ``select_lane[0]`` (which synthesis
+merged with ``select_register[0]``), ``select_register_space`` and
+``local_ready`` below it. The patch has 21 logic gates and three flops. No
+gate of release 1.0 loses all its loads, so none is removed.
+
+Each input that the patch takes from a release register is taken from the
+copy that the release's buffers make nearest the new cell. Where that copy's
+nearest pin is more than 50 um away, the patch takes it through a buffer of
+its own placed beside that pin, so that the release net gains one input pin
+and no long branch. The first trial on the release database (section 3.3)
+showed why: a 0.23 pF branch on ``select_lane[0]``'s flop output slowed every
+register read through it by 0.46 ns.
 
 3. Layout
 =========
@@ -124,8 +135,9 @@ TopMetal1 runs across it, and the way round its east end is about 570 um
 longer. The patch is therefore split in two groups, each placed beside a
 register of its own side. The write decode, the enable register and the read
 terms are placed below the SRAM, and the irq terms and the register-select
-decode above it, so that four new nets cross (the three enable bits and the
-select) and one release net gains a branch across it (``status_held[22]``).
+decode above it, so that four new nets cross it, the three enable bits and
+the upper half of the register select, and the STATUS copy of site 2's CAM
+flag crosses through a tap buffer.
 
 The ECO starts from release 1.0's final database. Its fill cells are removed,
 each new cell is put on its anchor register, and the detailed placer moves the
@@ -152,9 +164,16 @@ incremental global routing and detailed routing with the route stage's layers
 and adjustments. A release net that only gains a pin keeps its wires and gets
 a branch, because 13 such nets already cross the program SRAM, where release
 1.0's rerouted nets left shorts against the SRAM's supply shapes (runs R9 and
-T5). Each gate on a net routed again whose pins span more than 100 um gets a
-diode beside it, as in the flow's ECO rounds. The patch is judged at global
-routing and stops there on any overflow. The database is then extracted, and
+T5). For the same reason the SRAM's outline is closed from Metal4 up to the
+patch's global routes, and the nets that cross run round its east end. In a
+trial on R13's routed database without that closure, the enable and select
+nets were routed over the SRAM on Metal5 and TopMetal1, and detailed routing
+took 24 passes to come down from 645 markers to two shorts there. With it,
+the first trial on the final database closed in 5 passes. Each gate on a net
+routed again whose pins span more than 100 um gets a diode beside it, as in
+the flow's ECO rounds. The patch is judged at global routing, where the
+guides of every net routed again are reported by layer and by their length
+over the SRAM, and it stops there on any overflow. The database is then extracted, and
 the flow's ECO rounds (flow/eco.tcl) repair antennas, hold and slew on the
 extracted wires until a round changes nothing.
 

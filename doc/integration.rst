@@ -304,25 +304,38 @@ doc/specification.rst section 9.5, which is why the TCK edge rate matters.
 7. Open misses
 ==============
 
-The sign-off run on layout run R12 (runs/r12_release_run.rst) ended in
-SIGNOFF OPEN with 28 checks passed: setup, hold, recovery and removal in
-every mode at every corner, DRC, LVS, antenna, density, IR drop (1.04%) and
-the constraint checks among them. Only SIGNOFF PASS signs the chip off, so
-it is not signed off. The one open item is listed below with what it means
-for integration.
+The sign-off runs on release 1.0's layout (runs R12 and R13,
+runs/r13_release_1_0.rst) ended in SIGNOFF OPEN with 28 checks passed: setup,
+hold, recovery and removal in every mode at every corner, DRC, LVS, antenna,
+density, IR drop (1.04%) and the constraint checks among them. Only SIGNOFF
+PASS signs the chip off, so release 1.0 is not signed off. The one open item
+is listed below with what it means for integration.
 
 =========================  ===============================================  ===========================================
-Miss                       R12 figure                                       Meaning for integration
+Miss                       Figure                                           Meaning for integration
 =========================  ===============================================  ===========================================
-Pad load                   10.39 pF on each DQ pad and 10.25 pF on          output delays at the full board load are
-                           spi_miso, 10 pF on the 20 site control outputs   extrapolated past the pads' 10 pF table
-                           and irq, 3.25 pF on tap_tdo: past each pad's     end; a lighter board load or a buffer on
-                           Liberty limit (0.67 pF to 2.63 pF at slow)       the board keeps the pads inside their
-                                                                            characterised range
+DQ pad load                10.39 pF on the outside pin of each of the 32    the output delay at that load is
+                           DQ pads (sg13g2_IOPadInOut30mA), the board's     extrapolated past the end of the pad's
+                           10 pF with the pad's own pin, past the 10 pF     characterization; a board load of under
+                           end of the pad's delay tables; the 32 DQ ports   9.6 pF a pin keeps it inside
+                           read the same load against the 2.4 pF of the
+                           board driver's model (sg13g2_buf_8)
+MISO pad load              10.25 pF on spi_miso's outside pin               as for DQ, with under 9.75 pF of board
+                           (sg13g2_IOPadTriOut16mA), past the 10 pF end of  load
+                           its delay tables
 =========================  ===============================================  ===========================================
+
+The other board-facing pads are inside their characterization and pass: the
+20 site control outputs (sg13g2_IOPadOut30mA, tables to 30 pF), irq
+(sg13g2_IOPadOut16mA, tables to 15 pF) and tap_tdo (3.25 pF, tables to
+10 pF). A tester board that drives DQ and MISO must note that the kit
+characterizes these two pads up to 10 pF of total load, pad pin included. The
+pads' Liberty capacitance limits (0.67 to 2.63 pF at the slow corner) lie
+below every board load, so sign-off holds the board-facing pins to their
+delay tables instead (signoff/frogmouth_chip.toml, [[timing.macro_pin]]).
 
 No internal pin is over its slew or capacitance limit in any mode at any
-corner, and the shift, capture and MBIST simulations passed on R12's final
-netlist (runs/scan_capture.log, runs/mbist_gate.log). The SRAM timing and
+corner, and the shift, capture and MBIST simulations passed on R12's and
+R13's final netlist (runs/scan_capture.log, runs/mbist_gate.log). The SRAM timing and
 the power and IR figures rest on the kit's Liberty views and a simulated
 workload, and are estimates.

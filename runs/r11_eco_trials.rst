@@ -6,8 +6,8 @@ R11's sign-off run (r9_r10_closure.rst, section 5) failed on two classes
 only: antenna (15 nets) and electrical (39 slow-corner slew pins and about
 80 internal capacitance pins, besides the pads' outside pins that
 signoff/pending lists). Each trial below is one further ECO round (round 4)
-on R11's third round (eco_3.odb with its own slow and fast SPEFs, in
-/var/cache/frogmouth/r11build/flow), run with the working copy of flow/ that
+on R11's third round (eco_3.odb with its own slow and fast SPEFs, in R11's
+build/flow), run with the working copy of flow/ that
 the row names, in a trial folder of its own. The flow's count of internal
 slew and capacitance misses is the stage report's "slew and cap misses"
 figure; on R11's eco_3 and final databases it reads 85 pins, the same pins as

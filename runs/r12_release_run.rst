@@ -3,8 +3,7 @@ Run R12: make signoff from a clean clone of 4446b00
 =====================================================
 
 Run R12 is ``make signoff`` run as one command in a clean clone of commit
-4446b00 (/work/r12), with an empty build folder (a link to
-/var/cache/frogmouth/r12build), on 8 threads. Two earlier starts of the same
+4446b00, with an empty build folder, on 8 threads. Two earlier starts of the same
 kind, at commits 8c5640f and 92279ab, were stopped in their route stage when
 the ECO trials on R11's database (r11_eco_trials.rst) called for changes to
 the ECO stage; R12 is the first to run to its end. A start at 92ca9ca, the
@@ -117,7 +116,9 @@ MBIST 0000h in 10,249 cycles and, with one stuck cell in each kind of SRAM,
 the fail bit of that macro alone; core skew 0.333 ns slow and 0.166 ns fast
 (limit 0.6 ns); hold buffers 2.43% of cell area (limit 10%); scan capture
 64 patterns, 399,744 bits, 0 mismatches (runs/scan_capture.log,
-runs/mbist_gate.log). All passed; ``make signoff`` exited 0 after 10,549 s.
+runs/mbist_gate.log). All passed; ``make signoff`` exited 0 after 10,549 s. Those two
+kept logs were later made again on R13's build, which has the same final
+netlist (runs/r13_release_1_0.rst).
 
 5. Hand-off views and documents
 ===============================

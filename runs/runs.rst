@@ -43,10 +43,18 @@ R10     94ac50d    ECO         +0.247 (ext)   0.00 (ext)    -0.013     0        
 R11     d2f3df7    GDS         +0.068 (ext)   0.00 (ext)    +0.037     0         0      767,315      r9_r10_closure.rst
 R12     4446b00    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      772,590      r12_release_run.rst
                                +0.078 (so)                  +0.035 so            0 so
+R13     a21d4cd    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      772,590      r13_release_1_0.rst
+                               +0.078 (so)                  +0.035 so            0 so
+E0      e5daa2f    ECO 1       n/a            n/a           n/a        0         2      n/a          eco1_run.rst
+                   (stopped)
+E1      327592e    ECO 1       -0.463 (ext)   -0.56 (ext)   +0.035     0         0      n/a          eco1_run.rst
+                   (stopped)
+E2      2a9fff3    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,143      eco1_run.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
-run's record lists. R3's and R5's DRC figures are the markers
+run's record lists. E0 to E2 are ECO 1 on R13's routed (E0) and final (E1, E2)
+databases; their DRC figure is the patch stage's router markers. R3's and R5's DRC figures are the markers
 left when the second detailed routing, after antenna repair, was stopped.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing

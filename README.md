@@ -11,28 +11,48 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, run R12](runs/routed.png)
+![Routed chip, run R13](runs/routed.png)
 
-The layout and sign-off figures below come from run R12: `make signoff` run
-as one command in a clean clone of commit 4446b00 with an empty build folder
-(runs/r12_release_run.rst). The flow at the head of the repository is R12's.
-Its sign-off run gave **SIGNOFF OPEN** with 28 checks passed: setup,
-hold, recovery and removal in every mode at every corner, DRC, LVS, antenna,
-routing, the goals (throughput, MBIST length, die area) and the rest. The one
-open item is electrical, and it holds only the row of signoff/pending: the
-pads' outside pins under the specification's board loads, which no design
-change can lower. The sign-off command counts only SIGNOFF PASS as signed
-off, so the chip is **not signed off** and release 1.0 has not been made;
-R12 at commit 4446b00 is the build it would be made from. `make signoff`
-took 10,549 s (2 h 56 min) on 8 threads and exited 0, the project's own
-checks having passed beside the sign-off run.
+**Release 1.0** is the layout that the flow of commit a21d4cd builds (the
+flow of commit 4446b00, unchanged since), released **not signed off**. Run
+R13 built it again from a clean clone of a21d4cd with an empty build folder
+(runs/r13_release_1_0.rst), with the same figures as run R12 before it
+(runs/r12_release_run.rst). Its sign-off run gave **SIGNOFF OPEN** with 28
+checks passed: setup, hold, recovery and removal in every mode at every
+corner, DRC, LVS, antenna, routing, the goals and the rest. The one open item
+is electrical, held by the one row of signoff/pending: the specification's
+10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end of
+those pads' delay tables, and the kit has no such pad characterized further.
+No design change can close it, so the release goes on without SIGNOFF PASS.
+The hand-off views and their checksums are listed in
+runs/release_1.0_manifest.txt.
 
-## Targets
+**Release 1.1** is release 1.0 with ECO 1, which adds the IRQ_ENABLE register
+(doc/eco1.rst). It is made by a scripted ECO on release 1.0's final database
+and has its own sign-off configuration (signoff/frogmouth_eco1.toml). Its
+state is given in the Release 1.1 section below.
 
-Every figure is from run R12 (commit 4446b00, runs/r12_release_run.rst).
-"Sign-off" is R12's sign-off run, "own" the project's own check on R12's
-build, "flow" the final stage's own report on its extracted wires, read as
-sign-off reads them.
+## Release 1.0
+
+| Item | |
+|---|---|
+| Flow | commit a21d4cd (R12's flow of 4446b00, unchanged); this repository's later commits change no input of its build |
+| Build | run R13, `make signoff` in a clean clone of a21d4cd with an empty build folder (runs/r13_release_1_0.rst) |
+| Verdict | SIGNOFF OPEN, 28 checks passed; open: electrical, held by the one row of signoff/pending |
+| Open row | the 10 pF board load on the 32 DQ pads and their ports and on spi_miso, past the 10 pF end of the pads' delay tables (65 items in each mode and corner) |
+| Views | GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode: `make views views-check`, checksums in runs/release_1.0_manifest.txt (`make manifest LAYOUT_RUN=R13`) |
+
+Release 1.0 is **not signed off**: the sign-off command counts only SIGNOFF
+PASS, and the open row is a limit of the kit's pads under the specification's
+board load, which no change of the design can lower. doc/integration.rst
+(section 7) tells a tester board what that means for DQ and MISO.
+
+## Targets of release 1.0
+
+Every figure is from run R13 (commit a21d4cd, runs/r13_release_1_0.rst),
+and each equals run R12's. "Sign-off" is R13's sign-off run, "own" the
+project's own check on R13's build, "flow" the final stage's own report on
+its extracted wires, read as sign-off reads them.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -54,17 +74,49 @@ sign-off reads them.
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | sign-off mutants | met |
 | DRC, LVS, antennas | clean | 0 markers; LVS 26 of 26; 0 antenna nets | sign-off drc, lvs, antenna | met |
 | Slew and capacitance, internal pins | within Liberty's limits | none over in any mode or corner (flow: 0) | sign-off electrical reports | met |
-| Slew and capacitance, pads' outside pins | within Liberty's limits | 10.39 pF on each DQ pad, 10.25 pF on spi_miso, 10 pF on the site control outputs and irq, 3.25 pF on tap_tdo | sign-off electrical | open: the board load of the specification, signoff/pending |
+| Board load on the pads, within their delay tables | 10 pF, or 3 pF on tap_tdo | 10.39 pF on each DQ pad and port and 10.25 pF on spi_miso, past the 10 pF end of their tables; the 20 site control outputs (tables to 30 pF), irq (to 15 pF) and tap_tdo (3.25 pF) within theirs | sign-off electrical | open for DQ and spi_miso: the board load of the specification, signoff/pending |
 | Size | about 32,000 cells | 32,069 logic cells, 42,239 synthesized cells, 48,165 placed | sign-off size figures | |
 
 This chip has one level, so flat timing across a hierarchy does not apply.
 The SRAM timing rests on the kit's Liberty views, and the power and IR figures
 on those views and a simulated workload: they are estimates.
 
+## Release 1.1 (ECO 1)
+
+ECO 1 adds IRQ_ENABLE at 000Bh, which lets irq follow STATUS.DONE and the
+CAM overflow flags as well as the fail-record condition (doc/interface.rst
+5.5, doc/eco1.rst). Release 1.0's RTL, constraints and flow are unchanged:
+eco/irq_sources.patch changes a copy of the RTL and testbench, and
+eco/irq_sources.tcl patches release 1.0's final database, after which the
+flow's own ECO rounds, final stage and GDS run on the ECO's folder
+(build/eco1). Release 1.1 has **not been made**: its layout is complete
+only as far as the runs below, and no sign-off run of
+signoff/frogmouth_eco1.toml has been made. The table gives the targets
+that have a figure, each from the run named (commit 2a9fff3 for E2, c5b7e3f
+for the RTL checks).
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Every release 1.0 bench run and the interrupt run on the patched RTL | pass | 17 of 17 bench items, 12 runs | sign-off bench on the patched copy | met |
+| Coverage on the patched RTL | 90% of lines and branches | 99.2% lines, 96.6% branches | sign-off coverage | met |
+| Mutants on the patched RTL | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | sign-off mutants | met |
+| Setup and hold, every mode, slow and fast | 0 ns | +0.078 / +0.035 ns, as release 1.0 | flow, E2 final stage | met in the flow; sign-off not run |
+| Internal slew and capacitance | within Liberty's limits | 0 pins over | flow, E2 final stage | met in the flow; sign-off not run |
+| Core skew, hold buffers | 0.6 ns, 10% | 0.332 / 0.165 ns, 2.43% | flow, E2 final stage | met in the flow |
+| Chains within one flop | within one | 7 chains of 781, 1 of 782 | own (scripts/scan_report.py) on E2 | met |
+| Logic cells added | at most 150 | 37 logic cells (21 gates, 3 flops, 13 tap buffers) and 55 diodes | E2 patch and rounds | sign-off's count not made |
+| Start cells moved | 0 | every release cell locked while the patch was placed | E2 | sign-off's count not made |
+| Nets routed again | at most 150 | 86 nets changed by the patch, 44 of them routed again from their guides | E2 patch stage | sign-off's count not made |
+| Shift, capture, MBIST and reset simulations on the final netlist | pass | E2's netlist did not compile (net and cell of one name); fixed for E3 | own | open |
+| Equivalence, DRC, LVS, antenna and the rest | sign-off | not run | | open |
+
+runs/eco1_run.rst records the trials E0 and E1 and run E2, and
+doc/design_review.rst (section 3) the review of the ECO's plan.
+
 ## Closed and open
 
 Closed, each with the run that shows it (runs/r12_release_run.rst unless
-another record is named):
+another record is named; run R13 repeated every figure):
 
 * Setup and recovery of the register read and the reset release, by RTL
   changes after the freeze (sign-off setup -3.50 ns in R7,
@@ -94,17 +146,20 @@ another record is named):
 
 Open:
 
-* The pads' outside pins under the specification's board loads (10 pF on
-  the DQ, site control, irq and spi_miso pads, 3 pF on tap_tdo) lie past
-  their Liberty limits and the 10 pF end of their delay tables. This is the
-  one row in signoff/pending; the kit has no stronger pad.
-* Release 1.0, which waits on SIGNOFF PASS.
+* The specification's 10 pF board load on the 32 DQ pads and ports and on
+  spi_miso lies past the 10 pF end of those pads' delay tables (10.39 and
+  10.25 pF with the pads' own pins). This is the one row in
+  signoff/pending, and the kit has no such pad characterized further. The
+  site control outputs, irq and tap_tdo are within their tables and pass.
+  Release 1.0 was made with it open and is not signed off.
 * Two causes behind the antenna work are not removed, only handled: the
   router's markers against the supply shapes along the program SRAM, which
   make a large ECO change unroutable (trial T5, runs/r11_eco_trials.rst),
   and long signal nets on TopMetal1 across the die's centre, which each
-  detailed routing can move into breaking the rule. R12's rounds ended at
-  zero antenna nets; that is a result of few changes, not a guarantee.
+  detailed routing can move into breaking the rule. R12's and R13's rounds
+  ended at zero antenna nets; that is a result of few changes, not a
+  guarantee. ECO 1 closes the SRAM's outline to its own global routes
+  (runs/eco1_run.rst, trial E0).
 
 ## RTL freeze
 
@@ -127,27 +182,33 @@ package rumur.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make signoff` | everything from an empty build folder to the filled GDS, then the project's own checks (`make own-checks`) beside the full `signoff run signoff/frogmouth.toml --record` |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, and ECO 1's patch applied with lock, design and bench on it (`make eco1-ci`) |
+| `make signoff` | release 1.0 from an empty build folder to the filled GDS, then ECO 1's layout, then both full sign-off runs (`signoff/frogmouth.toml` and `signoff/frogmouth_eco1.toml`, with `--record`) and both sets of own checks side by side |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
 | `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
 | `make own-checks` | utilization and outline, chain balance, shift and capture simulations, four-state reset simulation, gate-level MBIST with and without a stuck cell in each kind of SRAM, core-domain skew and hold-buffer area |
 | `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse |
-| `make views views-check` | the hand-off views (GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow and fast, one SDC per mode) in build/flow/views, each read back; `make views-check-bad` must refuse a missing Liberty |
+| `make views views-check` | the hand-off views (GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode) in build/flow/views, each read back; `make views-check-bad` must refuse a missing Liberty |
+| `make manifest LAYOUT_RUN=NAME` | runs/release_1.0_manifest.txt, the sha256 of every view with the commit and the run (scripts/release_manifest.py); `make manifest-bad` must refuse a missing LEF |
+| `make eco1-source eco1-synth eco1-layout` | ECO 1's patched RTL and testbench in build/eco1/source, their synthesis, and the patch, rounds, final stage and GDS on release 1.0's final database |
+| `make eco1-own-checks eco1-signoff-run` | the own checks and the sign-off run on ECO 1's layout |
 | `make pinout` | doc/pinout.rst from the final database |
-| `make test-logs` | runs/scan_capture.log and runs/mbist_gate.log from the last simulations |
+| `make test-logs` | runs/scan_capture.log and runs/mbist_gate.log from the last simulations, whose headers name LAYOUT_RUN and the commit |
 | `make picture routed-picture` | runs/placed.png and runs/routed.png |
 | `make model` | the Murphi protocol models (not in CI) |
 
-`make signoff` completed as one command from an empty build folder in run R12
-(a clean clone of 4446b00, 10,549 s on 8 threads). It runs the own checks
-beside the sign-off run and fails if either fails. `make views views-check`
-(and `views-check-bad`), `make pinout`, `make test-logs` and
-`make routed-picture` were run on R12's build afterwards: the views, the
-pinout, the scan and MBIST logs and the layout picture in this repository
-are R12's. An earlier start of each later commit's flow is in
-runs/r12_release_run.rst.
+`make signoff` for release 1.0 alone completed as one command from an empty
+build folder in runs R12 (a clean clone of 4446b00, 10,549 s on 8 threads)
+and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
+`make test-logs` and `make routed-picture` were run on R13's build
+afterwards: the views' checksums, the scan and MBIST logs and the layout
+picture in this repository are R13's. The present `make signoff`, which adds
+ECO 1, has not been run from a clean checkout: ECO 1's steps were run by hand
+with the same commands on R13's build (runs/eco1_run.rst). The GDS and
+the SPEFs record the time they were written, so their checksums differ
+between two builds of the same layout; those of the netlists, the LEF, the
+Liberty views and the SDCs do not.
 
 The test command is `make ci`. `build/` holds every result and is not
 committed; each stage is redone only when the content of its inputs changes.
