@@ -114,10 +114,32 @@ netlist cannot hold, so the other own checks and the sign-off run were not
 started on E2, and its GDS was stopped. The nets are now named apart from
 the cells (c5b7e3f), and run E3 repeats E2 with that change.
 
-3. Not run or open
+3. Run E3, as far as it went
+============================
+
+E3 repeats E2 at c5b7e3f. Its patch stage gave E2's figures: 37 cells and 30
+diodes added, 86 nets changed and 44 routed again, detailed routing closed in
+4 passes from 1,222 markers, 3 antenna nets, setup +0.078 ns and hold
++0.035 ns. A netlist written from its patch database compiled, and the shift
+simulation (tests/scan/scan_sim.py) flushed all eight chains, seven of 781
+flops and one of 782. The scan capture simulation against the patched RTL's
+synthesis refused to start::
+
+    scan_capture_sim: FAIL flop names differ: 13 only in the netlist
+    (['_70789_', '_70790_', '_70791_']), 13 only in the reference
+    (['_70534_', '_70535_', '_70536_'])
+
+Those are 13 flops of the sequencer (``column`` and others) that Yosys names
+by number. The release keeps its numbers, and the patched RTL's synthesis
+numbers them afresh, although their output nets keep their names
+(``u_core.u_sequencer.column[1]``). The capture simulation matches flops by
+instance name, so it cannot yet take an ECO's netlist. Sign-off's
+equivalence check takes a register by its instance or its output net.
+
+4. Not run or open
 ==================
 
-At the time of this record, run E3 was in its patch stage. No sign-off run
+At the time of this record, run E3 was in its ECO rounds. No sign-off run
 of ECO 1 (signoff/frogmouth_eco1.toml) has been made, so its frozen check,
 its goals (cells_added, cells_moved, nets_rerouted), equivalence against the
 patched RTL's synthesis, and the full checks on its layout are not known.

@@ -39,8 +39,8 @@ state is given in the Release 1.1 section below.
 | Flow | commit a21d4cd (R12's flow of 4446b00, unchanged); this repository's later commits change no input of its build |
 | Build | run R13, `make signoff` in a clean clone of a21d4cd with an empty build folder (runs/r13_release_1_0.rst) |
 | Verdict | SIGNOFF OPEN, 28 checks passed; open: electrical, held by the one row of signoff/pending |
-| Open row | the 10 pF board load on the 32 DQ pads and their ports and on spi_miso, past the 10 pF end of the pads' delay tables (65 items in each mode and corner) |
-| Views | GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode: `make views views-check`, checksums in runs/release_1.0_manifest.txt (`make manifest LAYOUT_RUN=R13`) |
+| Open row | the 10 pF board load on the 32 DQ pads and their ports and on spi_miso, past the 10 pF end of the pads' delay tables (65 pins in each of the 15 mode and corner items) |
+| Views | GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode: `make views views-check`, checksums in runs/release_1.0_manifest.txt, written on R13's build from a checkout of c5b7e3f (`make manifest LAYOUT_RUN=R13`) |
 
 Release 1.0 is **not signed off**: the sign-off command counts only SIGNOFF
 PASS, and the open row is a limit of the kit's pads under the specification's
@@ -107,11 +107,13 @@ for the RTL checks).
 | Logic cells added | at most 150 | 37 logic cells (21 gates, 3 flops, 13 tap buffers) and 55 diodes | E2 patch and rounds | sign-off's count not made |
 | Start cells moved | 0 | every release cell locked while the patch was placed | E2 | sign-off's count not made |
 | Nets routed again | at most 150 | 86 nets changed by the patch, 44 of them routed again from their guides | E2 patch stage | sign-off's count not made |
-| Shift, capture, MBIST and reset simulations on the final netlist | pass | E2's netlist did not compile (net and cell of one name); fixed for E3 | own | open |
+| Shift, capture, MBIST and reset simulations on the final netlist | pass | E2's netlist did not compile (net and cell of one name). E3's patch-stage netlist: shift flushes all 8 chains; capture refused, since 13 sequencer flops that Yosys numbers differ in name from the patched synthesis; MBIST not run | own | open |
 | Equivalence, DRC, LVS, antenna and the rest | sign-off | not run | | open |
 
-runs/eco1_run.rst records the trials E0 and E1 and run E2, and
-doc/design_review.rst (section 3) the review of the ECO's plan.
+runs/eco1_run.rst records the trials E0 and E1 and runs E2 and E3, and
+doc/design_review.rst (section 3) the review of the ECO's plan. Run E3
+repeats E2 with the nets named apart from the cells; it was in its ECO
+rounds when this was written.
 
 ## Closed and open
 
