@@ -70,6 +70,22 @@ def instances(text, top="frogmouth"):
     return paths
 
 
+# The net on the Q pin of each named top-level flop. Numbered flops sit at the
+# top of a flat netlist; a hierarchical name here is not handled and stops the run.
+def flop_outputs(text, names):
+    outputs = {}
+    for name in names:
+        if "/" in name:
+            fail(f"flop {name} is not at the top level, so it cannot be paired by its Q net")
+        match = re.search(rf"^\s*sg13g2_s?df\w*\s+\\?{re.escape(name)}\s*\((.*?)\);", text,
+                          re.M | re.S)
+        net = match and re.search(r"\.Q\(\s*(\\\S+|[\w\[\]]+)\s*\)", match.group(1))
+        if not net:
+            fail(f"no Q pin found on flop {name}")
+        outputs[name] = plain(net.group(1))
+    return outputs
+
+
 # ==============================================================================
 # Reference models
 # ==============================================================================
@@ -231,12 +247,32 @@ reference_text = options.reference.read_text()
 reference_cells = instances(reference_text)
 reference_flops = {name for name, kind in reference_cells.items() if FLOP.match(kind)}
 reference_srams = {name: kind for name, kind in reference_cells.items() if SRAM.match(kind)}
-if reference_flops != netlist_flops:
-    only_netlist = sorted(netlist_flops - reference_flops)
-    only_reference = sorted(reference_flops - netlist_flops)
-    fail(f"flop names differ: {len(only_netlist)} only in the netlist "
-         f"({only_netlist[:3]}), {len(only_reference)} only in the reference "
-         f"({only_reference[:3]})")
+# Flops are paired by name. A flop that synthesis names by number only (an
+# ECO's resynthesis numbers them afresh) is paired by the net on its Q pin,
+# which carries the RTL register's name in both netlists; each such pair must
+# be one to one, or the run stops.
+only_netlist = sorted(netlist_flops - reference_flops)
+only_reference = sorted(reference_flops - netlist_flops)
+paired = {name: name for name in netlist_flops & reference_flops}
+if only_netlist or only_reference:
+    netlist_q = flop_outputs(netlist_text, only_netlist)
+    reference_q = flop_outputs(reference_text, only_reference)
+    by_net = {}
+    for name, net in reference_q.items():
+        by_net.setdefault(net, []).append(name)
+    for name in only_netlist:
+        found = by_net.get(netlist_q.get(name), [])
+        if len(found) == 1 and found[0] not in paired.values():
+            paired[name] = found[0]
+    unpaired_netlist = [name for name in only_netlist if name not in paired]
+    unpaired_reference = sorted(set(only_reference) - set(paired.values()))
+    if unpaired_netlist or unpaired_reference:
+        fail(f"flop names differ: {len(unpaired_netlist)} only in the netlist "
+             f"({unpaired_netlist[:3]}), {len(unpaired_reference)} only in the reference "
+             f"({unpaired_reference[:3]}), none paired by its Q net")
+    print(f"scan_capture_sim: {len(only_netlist)} flops named by number paired by Q net, "
+          f"first {only_netlist[0]} with {paired[only_netlist[0]]} "
+          f"({netlist_q[only_netlist[0]]})")
 if reference_srams != netlist_srams:
     fail("the SRAM instances of the netlist and the reference differ")
 
@@ -267,13 +303,13 @@ reference_models.write_text(f"// Written by {GENERATOR}\n`timescale 1ns/1ps\n\n"
 tasks = [f"// Written by {GENERATOR}", "", "task automatic load_reference();"]
 for chain in range(CHAINS):
     for position, name in enumerate(order[chain]):
-        tasks.append(f"  reference.{escaped(name)}.IQ = load_state[{chain}][{position}];")
+        tasks.append(f"  reference.{escaped(paired[name])}.IQ = load_state[{chain}][{position}];")
 # The TAP registers and synchronizer first stages are on no chain, so the
 # tester cannot set them. The reference takes their state, and the SRAM
 # outputs, from the netlist under test just before the capture.
 tasks += ["endtask", "", "task automatic copy_unchained();"]
 for name in unchained:
-    tasks.append(f"  reference.{escaped(name)}.IQ = dut.{escaped(name)}.Q;")
+    tasks.append(f"  reference.{escaped(paired[name])}.IQ = dut.{escaped(name)}.Q;")
 tasks += ["endtask", "", "task automatic copy_memory_outputs();"]
 for name, kind in sorted(netlist_srams.items()):
     for pin in ("A_DOUT", "B_DOUT") if "_2P_" in kind else ("A_DOUT",):
@@ -281,7 +317,7 @@ for name, kind in sorted(netlist_srams.items()):
 tasks += ["endtask", "", "task automatic read_expected();"]
 for chain in range(CHAINS):
     for position, name in enumerate(order[chain]):
-        tasks.append(f"  expected[{chain}][{position}] = reference.{escaped(name)}.IQ;")
+        tasks.append(f"  expected[{chain}][{position}] = reference.{escaped(paired[name])}.IQ;")
 tasks += ["endtask", "", "task automatic clear_memories();"]
 for name, kind in sorted(netlist_srams.items()):
     core, arrays, outputs = MEMORY_ARRAYS["2P" if "_2P_" in kind else "1P"]
