@@ -156,10 +156,12 @@ set patch {
 
 # The enable register, as the patched RTL's synthesis names its flops. Bit 0
 # resets to 1, so it is held inverted behind a reset to 0, as Yosys maps it.
+# The database escapes brackets in names, as it does for the release's flops;
+# run E3 named them bare, and the parasitics of their pins went unread.
 set enable_flops {
-  u_core.u_config.irq_enable\[0\]$_DFFE_PN1P_ enable_next0 enable0_n
-  u_core.u_config.irq_enable\[1\]$_DFFE_PN0P_ enable_next1 enable1
-  u_core.u_config.irq_enable\[2\]$_DFFE_PN0P_ enable_next2 enable2
+  u_core.u_config.irq_enable[0]$_DFFE_PN1P_ enable_next0 enable0_n
+  u_core.u_config.irq_enable[1]$_DFFE_PN0P_ enable_next1 enable1
+  u_core.u_config.irq_enable[2]$_DFFE_PN0P_ enable_next2 enable2
 }
 
 # A register's output is tapped on the copy that the release's buffers make
@@ -267,7 +269,7 @@ foreach {master name anchor pins} $patch {
 set flop_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set new_flops {}
 foreach {name next output} $enable_flops {
-  set inst [odb::dbInst_create $block $flop_master $name]
+  set inst [odb::dbInst_create $block $flop_master [string map {[ \\[ ] \\]} $name]]
   [$inst findITerm D] connect [patch_net $next]
   [$inst findITerm Q] connect [patch_net $output]
   touch [patch_net $next]
