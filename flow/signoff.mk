@@ -53,10 +53,11 @@ SIGNOFF_JOBS ?= 7
 signoff-run: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
-# Release 1.0 and then ECO 1 are built. Both sign-off runs and both sets of
+# Release 1.0 and then ECO 1 are built, with the patched RTL's synthesis made
+# here, ahead of the side-by-side runs that both read it. Both sign-off runs and both sets of
 # own checks then run side by side, each whatever the others give, and the
 # target fails if any of them failed. The logs are shown once they end.
-signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1-layout
+signoff: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v eco1-layout eco1-synth
 	@mkdir -p $(LOGS) $(ECO_LOGS)
 	failed=0; \
 	$(MAKE) --no-print-directory -k own-checks > $(LOGS)/own-checks.log 2>&1 & release_checks=$$!; \
