@@ -202,6 +202,10 @@ Every testbench run of release 1.0 runs on the patched RTL, with a new run for
 the interrupt sources: each source alone, all together, an enable written while
 its condition is high, rst_n in mid-traffic, a TAP reset and an SPI frame cut
 by ``spi_cs_n``, and a write of IRQ_ENABLE in the first frame after each reset
-ends. Mutants and coverage run on the patched RTL. The sign-off command runs
-on the ECO's database with its own configuration (signoff/frogmouth_eco1.toml),
-and the own checks run on its final database and netlist.
+ends. CAM_OVF is raised by the CAM of each site overflowing alone and by all
+four together, and falls after CAM_CLEAR. The lone overflows come from case
+stalls, in which site 1 overflows, run again with its sites moved round so
+that the overflow falls on site 0, 2 or 3. Mutants and coverage run on the
+patched RTL. The sign-off command runs on the ECO's database with its own
+configuration (signoff/frogmouth_eco1.toml), and the own checks run on its
+final database and netlist.

@@ -85,7 +85,7 @@ index f0401ab..658946d 100644
    localparam logic [15:0] REG_LOG_COUNT0    = 16'h0018;
    localparam logic [15:0] REG_SITE_STATUS0  = 16'h001C;
 diff --git a/tb/frogmouth_tb.sv b/tb/frogmouth_tb.sv
-index 34c249e..1bc9d94 100644
+index 34c249e..6b1723a 100644
 --- a/tb/frogmouth_tb.sv
 +++ b/tb/frogmouth_tb.sv
 @@ -136,10 +136,18 @@ module frogmouth_tb;
@@ -134,7 +134,7 @@ index 34c249e..1bc9d94 100644
    endtask
  
    task automatic check_scan_pads(bit shifting);
-@@ -1288,6 +1297,315 @@ module frogmouth_tb;
+@@ -1288,6 +1297,412 @@ module frogmouth_tb;
      run_case("timeout");
    endtask
  
@@ -181,6 +181,98 @@ index 34c249e..1bc9d94 100644
 +    start_run();
 +    wait_done();
 +    close_sites();
++  endtask
++
++  // Moves the site K part of a loaded case to site K + shift, modulo 4. Only
++  // what drives a run and its port checks is moved: port streams, die timing,
++  // die errors, pin maps and skip map words. Records and CAM entries stay put,
++  // so the moved case is checked at the ports only.
++  task automatic move_case_sites(int shift);
++    logic [63:0] words [4];
++    logic [63:0] entry;
++
++    // Port streams and their lengths
++    for (int i = 0; i < PORT_SECTION; i++) begin
++      for (int k = 0; k < 4; k++)
++        words[k] = case_memory[PORT_BASE + PORT_SECTION * k + i];
++      for (int k = 0; k < 4; k++)
++        case_memory[PORT_BASE + PORT_SECTION * ((k + shift) % 4) + i] = words[k];
++    end
++    for (int k = 0; k < 4; k++)
++      words[k] = header(H_PORT + k);
++    for (int k = 0; k < 4; k++)
++      case_memory[HEADER_BASE + H_PORT + (k + shift) % 4] = words[k];
++
++    // Die timing
++    for (int k = 0; k < 4; k++)
++      words[k] = header(H_TIMING + k);
++    for (int k = 0; k < 4; k++)
++      case_memory[HEADER_BASE + H_TIMING + (k + shift) % 4] = words[k];
++
++    // Site fields of errors, pin map writes and skip map words
++    for (int i = 0; i < int'(header(H_ERRORS)); i++) begin
++      entry = case_memory[ERROR_BASE + i];
++      entry[63:62] = 2'(entry[63:62] + shift);
++      case_memory[ERROR_BASE + i] = entry;
++    end
++    for (int i = 0; i < int'(header(H_REGS)); i++) begin
++      entry = case_memory[REGS_BASE + i];
++      if (entry[47:32] >= REG_PIN_MAP0 && entry[47:32] < REG_PIN_MAP0 + 4)
++        entry[33:32] = 2'(entry[33:32] + shift);
++      case_memory[REGS_BASE + i] = entry;
++    end
++    for (int i = 0; i < int'(header(H_SKIP)); i++) begin
++      entry = case_memory[SKIP_BASE + i];
++      entry[45:44] = 2'(entry[45:44] + shift);
++      case_memory[SKIP_BASE + i] = entry;
++    end
++  endtask
++
++  // Case stalls with its sites moved, so that the lone CAM overflow of site 1
++  // falls on the given site. The flag is cleared after the run has ended, so
++  // that no later insert can set it again.
++  task automatic check_lone_overflow(int site);
++    logic [31:0] status;
++    int          rises;
++    int          falls;
++    realtime     deadline;
++
++    // The case starts from reset values and with every ce_n high
++    core_reset_assert();
++    #100.0;
++    core_reset_release(6.0);
++    repeat (4) @(posedge clk);
++    spi_write(REG_IRQ_ENABLE, IRQ_CAM_OVF);
++
++    load_case("stalls");
++    move_case_sites((site + 3) % 4);
++    setup_case(1'b1, 1'b1, 1'b1);
++    rises = irq_rises;
++    start_run();
++    deadline = $realtime + 500000.0;
++    while (irq !== 1'b1 && $realtime < deadline)
++      #100.0;
++    read_status(status);
++    if (irq !== 1'b1 || status[23:20] != 4'(1 << site) || !status[STATUS_RUNNING] || !status[STATUS_IRQ])
++      fail("irq_sources", $sformatf("irq %b and STATUS %08Xh in case stalls moved to site %0d, expected the overflow of site %0d alone in the run",
++                                    irq, status, site, site));
++    else
++      note($sformatf("irq rose on the CAM overflow of site %0d in case stalls moved to it", site));
++
++    wait_done();
++    close_sites();
++    read_status(status);
++    if (irq_rises != rises + 1 || irq !== 1'b1 || status[23:20] != 4'(1 << site))
++      fail("irq_sources", $sformatf("irq %b after %0d rises and STATUS %08Xh at the end of case stalls moved to site %0d",
++                                    irq, irq_rises - rises, status, site));
++
++    falls = irq_falls;
++    spi_write(REG_CONTROL, CONTROL_CAM_CLEAR);
++    expect_irq(1'b0, $sformatf("after CAM_CLEAR of the overflow of site %0d", site), 1'b1);
++    read_status(status);
++    if (irq_falls != falls + 1 || status[23:20] != 0)
++      fail("irq_sources", $sformatf("irq fell %0d times and STATUS %08Xh after CAM_CLEAR of the overflow of site %0d",
++                                    irq_falls - falls, status, site));
 +  endtask
 +
 +  task automatic expect_irq(logic level, string what, bit read_status_irq = 1'b0);
@@ -419,6 +511,11 @@ index 34c249e..1bc9d94 100644
 +    spi_write(REG_CONTROL, CONTROL_HALT);
 +    expect_irq(1'b0, "with DONE and only CAM_OVF enabled");
 +
++    // CAM_OVF of sites 0, 2 and 3 alone
++    check_lone_overflow(0);
++    check_lone_overflow(2);
++    check_lone_overflow(3);
++
 +    // Writes while MBIST is set
 +    tap_steps(1'b0, 1);
 +    tap_ir(IR_MBIST, captured);
@@ -450,7 +547,16 @@ index 34c249e..1bc9d94 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -1343,6 +1661,8 @@ module frogmouth_tb;
+@@ -1298,7 +1713,7 @@ module frogmouth_tb;
+     real limit_us;
+     string name;
+     name = test_argument();
+-    if (name == "spi" || name == "cam_logger" || name == "reread")
++    if (name == "spi" || name == "cam_logger" || name == "reread" || name == "irq_sources")
+       limit_us = 5000.0;
+     else
+       limit_us = 3000.0;
+@@ -1343,6 +1758,8 @@ module frogmouth_tb;
        test_timeout();
      else if (test_name == "test_mode")
        test_test_mode();
