@@ -202,31 +202,84 @@ proc nearest_pin {net x y} {
   list $best [expr {$best_distance / double($::dbu)}]
 }
 
+# Loads that count against the kit's fanout limit of 8: diodes do not
+proc net_loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc nearest_load {net x y} {
+  set best ""
+  set best_distance 1e18
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best $iterm
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# A copy is tapped only while it has room under the fanout limit. Run E4
+# tapped four copies that already had 8 loads. Where no copy has room
+# (reg_addr[6] drives 8 loads on its one net), the tap buffer takes over the
+# load nearest the patch, so the copy keeps its count.
+set max_fanout 8
 set tap_buffers [dict create]
 proc register_tap {name anchor} {
   lassign [[register $anchor] getLocation] x y
   set best ""
   set best_distance 1e18
+  set full ""
+  set full_distance 1e18
   foreach net [register_copies $name] {
     lassign [nearest_pin $net $x $y] at distance
-    if {$distance < $best_distance} {
-      set best $net
-      set best_at $at
-      set best_distance $distance
+    if {[net_loads $net] < $::max_fanout || [dict exists $::tap_buffers [$net getName]]} {
+      if {$distance < $best_distance} {
+        set best $net
+        set best_at $at
+        set best_distance $distance
+      }
+    } elseif {$distance < $full_distance} {
+      set full $net
+      set full_distance $distance
     }
   }
-  if {$best_distance <= $::env(ECO1_TAP_SPAN)} {
+  if {$best ne "" && $best_distance <= $::env(ECO1_TAP_SPAN)
+      && ![dict exists $::tap_buffers [$best getName]]} {
     return $best
+  }
+  if {$best eq ""} {
+    set best $full
+    set best_distance $full_distance
+    set moved [nearest_load $full $x $y]
+    set best_at [[$moved getInst] getLocation]
+  } else {
+    set moved ""
   }
   if {![dict exists $::tap_buffers [$best getName]]} {
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] eco1_tap_[dict size $::tap_buffers]]
-    [$buffer findITerm A] connect $best
     set output [odb::dbNet_create $::block [$buffer getName]_net]
     [$buffer findITerm X] connect $output
+    if {$moved ne ""} {
+      $moved disconnect
+      $moved connect $output
+      puts [format "eco1: %s has no copy with room, so eco1_tap_%d takes over %s/%s" \
+              [$best getName] [dict size $::tap_buffers] [[$moved getInst] getName] [[$moved getMTerm] getName]]
+    }
+    [$buffer findITerm A] connect $best
     $buffer setLocation {*}$best_at
     $buffer setPlacementStatus PLACED
     lappend ::new_cells $buffer
-    touch $best
+    touch $best [expr {$moved ne ""}]
     touch $output
     dict set ::tap_buffers [$best getName] $output
     puts [format "eco1: %s tapped by a buffer %.0f um from %s" [$best getName] $best_distance $anchor]

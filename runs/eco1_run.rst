@@ -133,18 +133,77 @@ Those are 13 flops of the sequencer (``column`` and others) that Yosys names
 by number. The release keeps its numbers, and the patched RTL's synthesis
 numbers them afresh, although their output nets keep their names
 (``u_core.u_sequencer.column[1]``). The capture simulation matches flops by
-instance name, so it cannot yet take an ECO's netlist. Sign-off's
-equivalence check takes a register by its instance or its output net.
+instance name, so it could not take an ECO's netlist. It now pairs a flop
+that is only in one of the two netlists with the other's flop on the same Q
+net (1e384fd). On E2's final netlist it paired all 13 and went on to the
+compile, and with the Q net of ``_70534_`` renamed in a copy of the
+reference it stopped as it should::
 
-4. Not run or open
-==================
+    scan_capture_sim: FAIL flop names differ: 1 only in the netlist
+    (['_70789_']), 1 only in the reference (['_70534_']), none paired by its
+    Q net
 
-At the time of this record, run E3 was in its ECO rounds. No sign-off run
-of ECO 1 (signoff/frogmouth_eco1.toml) has been made, so its frozen check,
-its goals (cells_added, cells_moved, nets_rerouted), equivalence against the
-patched RTL's synthesis, and the full checks on its layout are not known.
-E2's logic cells added are 37 (21 gates, 3 flops and 13 tap buffers), with 55
-diodes beside them; the count of nets routed again that the sign-off's frozen
-check will give is not known either. The steps were run by hand from this
-checkout's scripts; ``make eco1-layout`` itself has not been run from a clean
-checkout.
+E3's first ECO round read the patch's parasitics with 228 warnings, all on
+the pins of the three new flops::
+
+    [WARNING STA-1650] .../patch.fast.spef line 2065946, net
+    u_core.u_config.irq_enable\[2\]$_DFFE_PN0P_ not found.
+
+The database names the release's flops with escaped brackets
+(``cam_index\[0\]$_DFFE_PN0P_``), but the script had created the new
+flops from a Tcl list, which drops the escapes, so the timer could not find
+them from their SPEF names and their D and Q wires went unannotated. E2 had
+the same 228 warnings in every stage from its patch on. The script now
+escapes the brackets when it creates the flops (fafb0e0), the netlist names
+are unchanged, and E3 was stopped in its first round.
+
+
+4. Run E4, by make on R13's build
+=================================
+
+E4 is ``make signoff`` at fafb0e0 in the checkout that had built R13, after
+every release stamp was made again and found equal to R13's, so make built
+only ECO 1 and then started both sign-off runs and both sets of own checks.
+During its rounds the checkout moved to bcbfef7, whose patch adds the lone
+CAM overflows of sites 0, 2 and 3 to the irq_sources run, and
+``make eco1-synth`` made the patched copy and its synthesis again (the
+netlist equal to the first one, attributes aside). From the start of make to
+the ECO's GDS took 4,688 s on 8 threads.
+
+The patch read its parasitics with no STA-1650 warning, and every stage gave
+E2's figures: 37 cells and 30 diodes added, 86 nets changed and 44 routed
+again, detailed routing closed in 4 passes from 1,222 markers, then rounds
+of 6 diodes (9 passes), 19 diodes (13 passes) and none. The final stage read
+setup +0.078 ns, hold +0.035 ns, irq output setup +0.356 ns, no slew or
+capacitance miss and skew 0.332 / 0.165 ns, with 773,143 um2 of cells.
+
+The own checks on E4's final netlist passed as far as they went: the chain
+report (seven chains of 781 flops and one of 782), the shift simulation of
+all eight chains, the reset simulations of the patched RTL and of the
+netlist, gate-level MBIST (0000h in 10,249 cycles) and its four stuck cells,
+skew and hold buffers. The capture simulation paired the 13 numbered flops
+and was running when the run was stopped.
+
+The ECO's sign-off run had passed 23 checks, among them equiv (6 of 6
+against the patched RTL's synthesis), bench (17 of 17), crossings, slack
+(105 of 105), clocks, gatesim, placement, routing, antenna, power and ir,
+when two failures stopped it::
+
+    FAIL  frozen       3 of 4 items passed
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    FAIL  electrical   16 of 46 items passed
+            fail fanout/func/slow_1p08V_125C: 4 pins over; worst fanout7960/X 9 (at most 8), fanout7961/X 9 (at most 8)
+
+The frozen check leaves fill out of its comparison, so the exception for fill
+cells matched nothing and is gone. The fanout items are a fault of the
+patch. It tapped the copy of a register nearest each new cell whatever its
+load, and four nets that already drove 8 loads (the kit's limit) got a
+ninth: ``log_index[5]`` on ``reg_addr[6]``'s own output, and the buffered
+copies of ``reg_addr[5]``, ``reg_addr[7]`` and ``reg_addr[8]``. The other 15
+electrical items are the pad load of signoff/pending. The run was stopped
+with its DRC, LVS and mutants unfinished, and the release's sign-off run
+beside it, which had nothing new to show, was stopped too.
+
+The patch now taps only a copy with room under the limit, through a buffer
+beyond 50 um, and where no copy has room (``reg_addr[6]``) its tap buffer
+takes over the load nearest the patch, so the copy keeps 8.

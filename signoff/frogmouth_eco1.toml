@@ -21,13 +21,12 @@ gds   = "$flow/final.gds"
 # ==============================================================================
 
 # The ECO starts from the release's final database. Its fill cells are taken
-# out so that new cells can be placed, and the final stage fills the rows
-# again, so fill cells are the only release cells that may go.
+# out so that new cells can be placed and the final stage fills the rows
+# again. The check leaves fill out of its comparison, so no exception is
+# listed.
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["placement", "pins", "outline"]
-except = ["FILLER_*"]
-reason = "fill cells are removed to place the patch and put back by the final stage"
 
 # ==============================================================================
 # Goals
