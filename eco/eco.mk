@@ -16,6 +16,10 @@ export ECO1_CLOSED_LAYERS ?= Metal4 Metal5 TopMetal1 TopMetal2
 # takes that net through a buffer of its own
 export ECO1_TAP_SPAN ?= 50
 
+# Span (um) of a release net that gains a pin above which each of its gates
+# gets a diode in the patch
+export ECO1_TAP_DIODE_SPAN ?= 300
+
 # The RTL list of the release, taken from the patched copy
 ECO_VERILOG = $(patsubst $(PROJECT_ROOT)/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
 
@@ -37,7 +41,7 @@ $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/source.stamp $(wildcard constraints/*.sdc
 
 $(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl $(TIMING_SCRIPTS) \
                          flow/routing.tcl flow/extract.tcl flow/timing.tcl FORCE
-	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_CLOSED_LAYERS) $(ECO1_TAP_SPAN) $(ROUTE_SRAM_ADJUSTMENTS) \
+	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_CLOSED_LAYERS) $(ECO1_TAP_SPAN) $(ECO1_TAP_DIODE_SPAN) $(ROUTE_SRAM_ADJUSTMENTS) \
 	  $(ECO_SRAM_ADJUSTMENTS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_REGION_ADJUSTMENTS))
 
 $(ECO_FLOW)/rounds.stamp: $(ECO_FLOW)/patch.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl FORCE

@@ -604,6 +604,48 @@ dict for {name net} $rerouted_nets {
   }
   puts [format "eco1: %s spans %.0f um" $name $span]
 }
+
+# A long release net that only gains a pin keeps its wires, but detailed
+# routing can move its trunk onto Metal5 while it connects the new pin. In
+# runs E2 to E5 that broke the antenna rule on four such nets, each over
+# 400 um, and the diode repair of E5's first ECO round then shorted against
+# the program SRAM's supply on Metal4. Each gate of such a net with pins over
+# ECO1_TAP_DIODE_SPAN um apart gets its diode here, unless the release gave
+# the net one for each gate already.
+dict for {name net} $changed_nets {
+  if {[dict exists $rerouted_nets $name] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gates {}
+  set present 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sg13g2_antennanp"} {
+      incr present
+    } elseif {[$iterm isInputSignal] && ![$master isBlock]} {
+      lappend gates $iterm
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $::env(ECO1_TAP_DIODE_SPAN) || $present >= [llength $gates]} {
+    continue
+  }
+  foreach iterm $gates {
+    set diode [odb::dbInst_create $block $diode_master eco1_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[[$iterm getInst] getLocation]
+    $diode setPlacementStatus PLACED
+    lappend new_cells $diode
+    incr diodes
+  }
+  puts [format "eco1: %s gains a pin and spans %.0f um, %d diodes" $name $span [llength $gates]]
+}
 puts "eco1: $diodes diodes beside patch gates"
 detailed_placement
 foreach inst $locked {
