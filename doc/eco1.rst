@@ -171,7 +171,16 @@ nets were routed over the SRAM on Metal5 and TopMetal1, and detailed routing
 took 24 passes to come down from 645 markers to two shorts there. With it,
 the first trial on the final database closed in 5 passes. Each gate on a net
 routed again whose pins span more than 100 um gets a diode beside it, as in
-the flow's ECO rounds. The patch is judged at global routing, where the
+the flow's ECO rounds. A long release net that only gains a pin can still
+have its trunk moved onto Metal5 while the router connects the new pin, so
+each gate of such a net whose pins span more than 300 um gets a diode too,
+unless the release gave the net one for each gate.
+
+A register's output is taken from its buffered copy nearest the new cell
+that has fewer than eight loads, through a buffer of the patch's own where
+that copy is more than 50 um away. Where no copy has room, the buffer takes
+over the copy's load nearest the patch, so that no net exceeds the kit's
+fan-out limit of eight. The patch is judged at global routing, where the
 guides of every net routed again are reported by layer and by their length
 over the SRAM, and it stops there on any overflow. The database is then extracted, and
 the flow's ECO rounds (flow/eco.tcl) repair antennas, hold and slew on the
@@ -194,6 +203,13 @@ cells_added       150     the change request's bound
 cells_moved       0       no start cell moves
 nets_rerouted     150     about 75 planned nets, and as many again
 ================  ======  ====================================================
+
+The sign-off check counts 37 to 40 cells added, with diodes and fill left
+out, and no cell moved. It counts 190 to 202 nets routed again
+(runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins changed,
+and about 100 neighbours that detailed routing moved, clock nets among them.
+The plan's allowance for neighbours was too small, and the bound of 150 is
+missed. It stays as planned, and the miss is open.
 
 4. Verification
 ===============

@@ -207,3 +207,49 @@ beside it, which had nothing new to show, was stopped too.
 The patch now taps only a copy with room under the limit, through a buffer
 beyond 50 um, and where no copy has room (``reg_addr[6]``) its tap buffer
 takes over the load nearest the patch, so the copy keeps 8.
+
+5. Run E5
+=========
+
+E5 ran the patch of 3d634f7 on R13's final database by hand, with eco/eco.mk's
+commands, on 8 threads. Its taps kept every net within the fanout limit::
+
+    eco1: u_core.log_index\[5\] has no copy with room, so eco1_tap_2 takes over u_core.u_spi.reg_addr\[7\]$_DFFE_PN0P_/SCD
+
+The load taken over is a scan data input, so only the shift path through it
+gains a buffer. The patch added 40 cells (21 gates, 3 flops and 16 tap
+buffers) and 40 diodes, changed 89 nets and routed 48 of them again, and
+detailed routing closed in 4 passes from 1,030 markers, with 3 nets over the
+antenna ratio (``log_index[2]``, ``map_wdata[0]`` and ``map_wdata[1]``, each
+a long release net that gained a tap, on Metal5). Its timing equalled E4's.
+
+The first ECO round put a diode on each of the three and then kept two
+shorts through its 24 passes::
+
+    violation type: Short
+      srcs: net:VDD net:u_core.log_index\[2\]
+      bbox = (1453.8200, 1362.7550) - (1454.0200, 1366.6300) on Layer Metal4
+
+That is the release's known hazard at the program SRAM's supply. The flow
+set the round aside, as it does with any round that does not close, and the
+final stage ran on the patch with its 3 antenna nets. E5's final database
+gives the frozen check and goals::
+
+    PASS  frozen       3 of 3 items passed
+            pass placement: 0 changes
+    FAIL  goals
+            pass cells_added: 40 (at most 150)
+            pass cells_moved: 0 (at most 0)
+            fail nets_rerouted: 190 (at most 150)
+
+The check counts the 40 new nets and 150 release nets whose wires changed.
+Of those 150, 49 are the patch's own (a pin gained or lost), and the rest
+are neighbours that detailed routing moved while it connected the patch,
+clock nets among them. The plan's bound of 150 allowed for about as many
+neighbours as changed nets (doc/eco1.rst, 3.4). E4, with its two antenna
+rounds, gave 202, and 37 cells added (the check counts neither diodes nor
+fill).
+
+Each gate of a long release net that gains a pin (over 300 um) now gets its
+diode in the patch, before routing, so that the ECO rounds have no antenna
+net to repair near the SRAM.
