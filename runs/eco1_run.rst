@@ -253,3 +253,51 @@ fill).
 Each gate of a long release net that gains a pin (over 300 um) now gets its
 diode in the patch, before routing, so that the ECO rounds have no antenna
 net to repair near the SRAM.
+
+6. Run E6
+=========
+
+E6 ran the patch of 4209291 on R13's final database by hand, with eco/eco.mk's
+commands, on 8 threads, and took 26 minutes from the patch to the GDS. The
+patch stage is the one that counts, so its figures are given beside the
+release's.
+
+======================================  =============  ==============
+Figure                                  Start (R13)    E6 patch
+======================================  =============  ==============
+Setup WNS, slow                         +0.078 ns      +0.078 ns
+Register setup, slow                    +0.270 ns      +0.272 ns
+Hold WNS, fast                          +0.035 ns      +0.035 ns
+irq output setup, slow                  +0.350 ns      +0.349 ns
+Internal slew and capacitance misses    0              0
+Antenna nets                            0              0
+======================================  =============  ==============
+
+The patch added 40 cells (21 gates, 3 flops and 16 tap buffers) and 87
+diodes: 40 beside the gates of nets routed again and 47 beside the gates of
+11 long release nets that gained a pin (354 to 893 um). It changed 89 nets
+and routed 48 of them again. Global routing overflowed nowhere, and detailed
+routing closed in 4 passes (1,132, 313, 282 and 0 markers) with no antenna
+net. The first ECO round found nothing to repair and ended the stage::
+
+    eco: round 1, 0 nets break antenna rules
+    eco: round 1, 0 pins miss hold by the margin
+    eco: round 1 changes nothing
+
+The final stage filled the rows again and gave the figures below, on its own
+extraction read as sign-off reads it.
+
+======================================  =============  ==============
+Figure                                  R13 final      E6 final
+======================================  =============  ==============
+Setup WNS, slow                         +0.078 ns      +0.078 ns
+Hold WNS, fast                          +0.035 ns      +0.035 ns
+irq output setup, slow                  +0.350 ns      +0.349 ns
+rst_n recovery / removal                +0.680 / 1.339 +0.678 / 1.341 ns
+Internal slew and capacitance misses    0              0
+Core skew, slow / fast                  0.333 / 0.166  0.331 / 0.165 ns
+Cell area                               772,590 um2    773,170 um2
+Hold buffers                            2.43%          2.43%
+Utilization                             60.1%          60.2%
+Antenna rounds                          5              1 (no change)
+======================================  =============  ==============
