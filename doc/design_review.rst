@@ -144,9 +144,12 @@ E-1     serious   The register file lies on both sides of the program   Two grou
                   flop landed on the SRAM, and 13 release nets that     pin keep their wires. Four new nets and one        detailed-route markers,
                   gain a pin and cross it would have been routed        branch cross the SRAM.                             sign-off antenna and
                   again in full.                                                                                           routing checks
-E-2     minor     The plan put diodes beside new gates only, so a       Every gate of a net routed again whose pins span   sign-off antenna check on
-                  release gate on a long net routed again had none.     more than 100 um gets a diode, as in the flow's    the ECO database
-                                                                        ECO rounds.
+E-2     minor     The plan put diodes beside new gates only, so a       Every gate of a net routed again whose pins span   run E6: no antenna net after
+                  release gate on a long net routed again had none.     more than 100 um gets a diode, as in the flow's    the patch; sign-off antenna
+                                                                        ECO rounds. A long release net that only gains     passes
+                                                                        a pin broke the rule after the patch in runs E2
+                                                                        to E5, so each gate of such a net over 300 um
+                                                                        gets a diode too.
 E-3     serious   Release 1.0's spi run writes 000Bh as an unmapped     The patch moves the unmapped probe to 000Ch and    every release 1.0 run on
                   address and expects 0. With the patch it reads 7h,    adds IRQ_ENABLE to the reset values that the       the patched RTL
                   and irq and STATUS.IRQ rise on DONE and CAM_OVF.      bench checks.
@@ -163,9 +166,9 @@ E-6     minor     Only two chains have 780 flops, so the third new      Each new
 E-7     minor     The register file's reset copy is on a chain. A       The specification says the TAP reset leaves        documented; no test
                   shift can leave it at 0, and leaving test mode        IRQ_ENABLE alone outside test mode, and the        (release 1.0 behaves the
                   through the TAP reset then resets IRQ_ENABLE.         tester gives a capture clock or rst_n first.       same for every register)
-E-8     minor     The nets_rerouted bound of 150 rests on an estimate:  The planned count is 75 to 80 with the extra       sign-off frozen check and
-                  clock, reset and scan enable may be three nets        tree nets. The bound stays at 150 and the ECO      goals on the ECO database
-                  each, and the rounds and the router add nets.         run's figure is recorded against it.
+E-8     minor     The nets_rerouted bound of 150 rests on an estimate:  The planned count is 75 to 80 with the extra       sign-off goals, run E6:
+                  clock, reset and scan enable may be three nets        tree nets. The bound stays at 150 and the ECO      171 nets, missed (E4 202,
+                  each, and the rounds and the router add nets.         run's figure is recorded against it.               E5 190): doc/eco1.rst, 3.4
 ======  ========  ====================================================  =================================================  ===========================
 
 The reviewer found these sound: the irq timing (6.78 ns of setup slack on the

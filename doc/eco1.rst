@@ -205,9 +205,10 @@ nets_rerouted     150     about 75 planned nets, and as many again
 ================  ======  ====================================================
 
 The sign-off check counts 37 to 40 cells added, with diodes and fill left
-out, and no cell moved. It counts 190 to 202 nets routed again
-(runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins changed,
-and about 100 neighbours that detailed routing moved, clock nets among them.
+out, and no cell moved. It counts 171 to 202 nets routed again in runs E4 to
+E6 (runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins
+changed, and 80 to 110 neighbours that detailed routing moved, clock nets
+among them.
 The plan's allowance for neighbours was too small, and the bound of 150 is
 missed. It stays as planned, and the miss is open.
 

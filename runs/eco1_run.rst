@@ -301,3 +301,48 @@ Hold buffers                            2.43%          2.43%
 Utilization                             60.1%          60.2%
 Antenna rounds                          5              1 (no change)
 ======================================  =============  ==============
+
+The own checks passed on E6's final netlist and database: the chain report
+(seven chains of 781 flops and one of 782), the shift simulation of all
+eight chains, the reset simulations of the patched RTL and of the netlist,
+gate-level MBIST (0000h in 10,249 cycles) with its four stuck cells, skew
+(0.331 ns) and hold buffers (2.43%). The capture simulation paired the 13
+numbered flops by their Q nets and compared 64 patterns, 399,936 bits, with
+no mismatch (runs/eco1_scan_capture.log, runs/eco1_mbist_gate.log).
+
+The sign-off run of signoff/frogmouth_eco1.toml on E6, at 8f79456 with 7
+threads, gave **SIGNOFF FAIL** with 28 checks passed::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  antenna      1 of 1 items passed
+    OPEN  electrical   31 of 46 items passed
+    PASS  slack        105 of 105 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 4018 s
+    FAIL  goals        5 of 6 items passed
+            fail nets_rerouted: 171 (at most 150)
+
+Its figures are setup +0.078186 ns and hold +0.035134 ns (R13's to the
+picosecond), 0 DRC markers, 126.1 mW and 1.04% IR drop, coverage 99.2% of
+lines and 96.6% of branches, and 27 of 30 and 18 of 20 mutants. Electrical
+is open only on the 15 capacitance items of the pad load, the row of
+signoff/pending. The goals give 40 cells added, none removed, resized or
+moved, and 171 nets routed again: 40 new nets, the 49 release nets whose pins
+changed, and 82 neighbours that detailed routing moved.
+
+7. Not run or open
+==================
+
+* The bound of 150 nets routed again is missed in every run that reached it
+  (E4 202, E5 190, E6 171). The patch's own nets are 89, and detailed
+  routing moves 80 to 110 neighbours while it connects them. Fewer
+  neighbours would need the router to keep release wires that it now rips
+  up, which no run has tried.
+* E6 was run by hand. ``make signoff`` with ECO 1 built the ECO and started
+  the sign-off runs only in run E4, from R13's checkout, and has not been run
+  from a clean checkout.
+* The E5 and E6 trials of the frozen check were run with ``--only
+  frozen,goals`` and their own output folders, and E5's full sign-off run was
+  stopped once E6's GDS existed.

@@ -52,10 +52,14 @@ E1      327592e    ECO 1       -0.463 (ext)   -0.56 (ext)   +0.035     0        
 E2      2a9fff3    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,143      eco1_run.rst
 E3      c5b7e3f    ECO 1       +0.078 (ext)   0.00 (ext)    +0.035     0         0      n/a          eco1_run.rst
                    (patch)
+E4      fafb0e0    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,143      eco1_run.rst
+E5      3d634f7    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
+E6      4209291    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
+                               +0.078 (so)                  +0.035 so            0 so
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
-run's record lists. E0 to E3 are ECO 1 on R13's routed (E0) and final (E1 to E3)
+run's record lists. E0 to E6 are ECO 1 on R13's routed (E0) and final (E1 to E6)
 databases; their DRC figure is the patch stage's router markers. R3's and R5's DRC figures are the markers
 left when the second detailed routing, after antenna repair, was stopped.
 R7 is R6's routed database taken through the ECO stage with no rounds

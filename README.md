@@ -29,8 +29,12 @@ runs/release_1.0_manifest.txt.
 
 **Release 1.1** is release 1.0 with ECO 1, which adds the IRQ_ENABLE register
 (doc/eco1.rst). It is made by a scripted ECO on release 1.0's final database
-and has its own sign-off configuration (signoff/frogmouth_eco1.toml). Its
-state is given in the Release 1.1 section below.
+(run E6, commit 4209291) and has its own sign-off configuration
+(signoff/frogmouth_eco1.toml). Its sign-off run gives **SIGNOFF FAIL** with 28
+checks passed. Electrical is open on release 1.0's pending row, and the goal
+for nets routed again is missed, at 171 against the plan's bound of 150.
+Release 1.1's layout exists, but it is **not released** while that goal
+fails. The Release 1.1 section below gives its figures beside release 1.0's.
 
 ## Release 1.0
 
@@ -89,31 +93,46 @@ CAM overflow flags as well as the fail-record condition (doc/interface.rst
 eco/irq_sources.patch changes a copy of the RTL and testbench, and
 eco/irq_sources.tcl patches release 1.0's final database, after which the
 flow's own ECO rounds, final stage and GDS run on the ECO's folder
-(build/eco1). Release 1.1 has **not been made**: its layout is complete
-only as far as the runs below, and no sign-off run of
-signoff/frogmouth_eco1.toml has been made. The table gives the targets
-that have a figure, each from the run named (commit 2a9fff3 for E2, c5b7e3f
-for the RTL checks).
+(build/eco1). Release 1.1 is release 1.0 plus ECO 1.
+
+| Item | |
+|---|---|
+| Commit | 4209291 for the layout (run E6); the checks ran at 8f79456, which changes only documents |
+| Build | run E6, eco/eco.mk's commands by hand on R13's final database, 26 minutes from the patch to the GDS on 8 threads (runs/eco1_run.rst, section 6) |
+| Verdict | SIGNOFF FAIL, 28 checks passed; electrical open on the pending row of release 1.0, and goals failed on nets_rerouted |
+| Open | release 1.0's pad load (the frogmouth_eco1 row of signoff/pending, the same 65 pins); nets routed again, 171 against the plan's bound of 150 |
+
+Every figure below is from run E6 and its sign-off run, unless another run
+is named. "Flow" is the final stage's own report on its extracted wires.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Every release 1.0 bench run and the interrupt run on the patched RTL | pass | 17 of 17 bench items, 12 runs | sign-off bench on the patched copy | met |
+| Every release 1.0 bench run and the interrupt run on the patched RTL | pass | 17 of 17 bench items, 12 runs; CAM_OVF from each site alone and from all four | sign-off bench | met |
 | Coverage on the patched RTL | 90% of lines and branches | 99.2% lines, 96.6% branches | sign-off coverage | met |
 | Mutants on the patched RTL | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | sign-off mutants | met |
-| Setup and hold, every mode, slow and fast | 0 ns | +0.078 / +0.035 ns, as release 1.0 | flow, E2 final stage | met in the flow; sign-off not run |
-| Internal slew and capacitance | within Liberty's limits | 0 pins over | flow, E2 final stage | met in the flow; sign-off not run |
-| Core skew, hold buffers | 0.6 ns, 10% | 0.332 / 0.165 ns, 2.43% | flow, E2 final stage | met in the flow |
-| Chains within one flop | within one | 7 chains of 781, 1 of 782 | own (scripts/scan_report.py) on E2 | met |
-| Logic cells added | at most 150 | 37 logic cells (21 gates, 3 flops, 13 tap buffers) and 55 diodes | E2 patch and rounds | sign-off's count not made |
-| Start cells moved | 0 | every release cell locked while the patch was placed | E2 | sign-off's count not made |
-| Nets routed again | at most 150 | 86 nets changed by the patch, 44 of them routed again from their guides | E2 patch stage | sign-off's count not made |
-| Shift, capture, MBIST and reset simulations on the final netlist | pass | E2's netlist did not compile (net and cell of one name). E3's patch-stage netlist: shift flushes all 8 chains; capture refused, since 13 sequencer flops that Yosys numbers differ in name from the patched synthesis; MBIST not run | own | open |
-| Equivalence, DRC, LVS, antenna and the rest | sign-off | not run | | open |
+| ECO netlist against the patched RTL | proved | equiv 6 of 6 against the patched RTL's synthesis; rtl passed | sign-off equiv, rtl | met |
+| Setup and hold, every mode, slow and fast | 0 ns | +0.078186 / +0.035134 ns, as release 1.0; slack 105 of 105 items | sign-off slack; flow | met |
+| Internal slew, capacitance and fan-out | within Liberty's limits | no internal pin over | sign-off electrical; flow | met |
+| Board load on the pads | as release 1.0 | 65 pins past their tables, as release 1.0 | sign-off electrical | open, signoff/pending |
+| Static IR drop at MBIST power | 1.6% | 1.04% (12.5 mV) at 126.1 mW | sign-off power and ir | met (estimate: typical SRAM views) |
+| Core skew, hold buffers | 0.6 ns, 10% | 0.331 / 0.165 ns, 2.43% | own (scripts/clock_skew.tcl, scripts/hold_buffers.tcl) | met |
+| Chains within one flop | within one | 7 chains of 781, 1 of 782 | own (scripts/scan_report.py) | met |
+| Scan shift and capture on the final netlist | every chain flushes; 64 capture patterns match | 8 chains flush; 64 patterns, 399,936 bits, 0 mismatches | own (tests/scan), runs/eco1_scan_capture.log | met |
+| MBIST and reset on the final netlist | pass | 0000h in 10,249 cycles, each stuck cell names its macro; every control output known after reset | own (tests/mbist_gate, tests/reset), runs/eco1_mbist_gate.log | met |
+| DRC, LVS, antennas | clean | 0 markers; LVS 26 of 26; 0 antenna nets | sign-off drc, lvs, antenna | met |
+| Start cells moved, pins, outline | unchanged | 0 changes | sign-off frozen | met |
+| Logic cells added | at most 150 | 40 (21 gates, 3 flops, 16 tap buffers); 87 diodes beside them, which the count leaves out | sign-off goals | met |
+| Nets routed again | at most 150, the plan's bound | 171: 40 new, 49 release nets whose pins changed, and 82 neighbours that detailed routing moved | sign-off goals | missed |
 
-runs/eco1_run.rst records the trials E0 and E1 and runs E2 and E3, and
-doc/design_review.rst (section 3) the review of the ECO's plan. Run E3
-repeats E2 with the nets named apart from the cells; it was in its ECO
-rounds when this was written.
+The nets routed again are the 40 new nets, the 49 release nets whose pins
+changed, and 82 neighbours that detailed routing moved while it connected the
+patch, clock nets among them. The plan allowed for about as
+many neighbours as changed nets, and that allowance was too small. Runs E4
+(202) and E5 (190) gave the same picture with other patches. The bound
+stays at the plan's 150, and the miss is open.
+
+runs/eco1_run.rst records the trials E0 and E1 and runs E2 to E6, and
+doc/design_review.rst (section 3) the review of the ECO's plan.
 
 ## Closed and open
 
@@ -206,8 +225,15 @@ and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums, the scan and MBIST logs and the layout
 picture in this repository are R13's. The present `make signoff`, which adds
-ECO 1, has not been run from a clean checkout: ECO 1's steps were run by hand
-with the same commands on R13's build (runs/eco1_run.rst). The GDS and
+ECO 1, has not been run from a clean checkout. Run E4 ran it at fafb0e0 in
+R13's checkout, where every release stamp matched R13's, so make built only
+ECO 1 and then started both sign-off runs and both sets of own checks side
+by side. E4's patch broke the fan-out limit and its sign-off run was
+stopped (runs/eco1_run.rst, section 4). E6, whose figures release 1.1
+gives, ran eco/eco.mk's commands by hand. From an empty build folder, the
+whole should take about R12's 10,549 s for release 1.0, half an hour for
+the ECO and the length of the two sign-off runs side by side, about five
+hours in all on this machine, but that is not measured. The GDS and
 the SPEFs record the time they were written, so their checksums differ
 between two builds of the same layout; those of the netlists, the LEF, the
 Liberty views and the SDCs do not.
