@@ -209,8 +209,9 @@ out, and no cell moved. It counts 171 to 202 nets routed again in runs E4 to
 E6 (runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins
 changed, and 80 to 110 neighbours that detailed routing moved, clock nets
 among them.
-The plan's allowance for neighbours was too small, and the bound of 150 is
-missed. It stays as planned, and the miss is open.
+The tap buffers made the patch's own nets 89 where the plan counted about
+75, and the neighbours came to 82 in E6, so the bound of 150 is missed. It
+stays as planned, and the miss is open.
 
 4. Verification
 ===============

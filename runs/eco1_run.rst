@@ -1,6 +1,6 @@
-=====================================================
-ECO 1 on release 1.0: trials E0 and E1, and run E2
-=====================================================
+=========================================================
+ECO 1 on release 1.0: trials E0 and E1, and runs E2 to E6
+=========================================================
 
 ECO 1 (doc/eco1.rst) was run by its script, eco/irq_sources.tcl, and then the
 flow's own ECO rounds, final stage and GDS with the ECO's build folder, on
@@ -343,6 +343,7 @@ changed, and 82 neighbours that detailed routing moved.
 * E6 was run by hand. ``make signoff`` with ECO 1 built the ECO and started
   the sign-off runs only in run E4, from R13's checkout, and has not been run
   from a clean checkout.
-* The E5 and E6 trials of the frozen check were run with ``--only
-  frozen,goals`` and their own output folders, and E5's full sign-off run was
-  stopped once E6's GDS existed.
+* E4's and E5's frozen and goal figures come from sign-off runs with
+  ``--only frozen,goals`` and output folders of their own. E5's full
+  sign-off run was stopped once E6's GDS existed, so E5 has no DRC or LVS
+  figure.

@@ -126,10 +126,10 @@ is named. "Flow" is the final stage's own report on its extracted wires.
 
 The nets routed again are the 40 new nets, the 49 release nets whose pins
 changed, and 82 neighbours that detailed routing moved while it connected the
-patch, clock nets among them. The plan allowed for about as
-many neighbours as changed nets, and that allowance was too small. Runs E4
-(202) and E5 (190) gave the same picture with other patches. The bound
-stays at the plan's 150, and the miss is open.
+patch, clock nets among them. The plan counted about 75 nets of its own and
+as many neighbours again. The tap buffers made the patch's own nets 89, and
+the neighbours came to 82. Runs E4 (202) and E5 (190) gave the same picture
+with other patches. The bound stays at the plan's 150, and the miss is open.
 
 runs/eco1_run.rst records the trials E0 and E1 and runs E2 to E6, and
 doc/design_review.rst (section 3) the review of the ECO's plan.
@@ -180,7 +180,13 @@ Open:
   detailed routing can move into breaking the rule. R12's and R13's rounds
   ended at zero antenna nets; that is a result of few changes, not a
   guarantee. ECO 1 closes the SRAM's outline to its own global routes
-  (runs/eco1_run.rst, trial E0).
+  (runs/eco1_run.rst, trial E0), and gives the gates of long release nets
+  that gain a pin their diodes before routing, so that E6 needed no antenna
+  round.
+* ECO 1's goal for nets routed again: 171 in run E6 against the plan's bound
+  of 150, so its sign-off run fails (runs/eco1_run.rst, section 7).
+* `make signoff` with ECO 1 has not been run from a clean checkout (see
+  Using it).
 
 ## RTL freeze
 
