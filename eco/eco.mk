@@ -23,7 +23,7 @@ export ECO1_TAP_DIODE_SPAN ?= 300
 # The RTL list of the release, taken from the patched copy
 ECO_VERILOG = $(patsubst $(PROJECT_ROOT)/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-signoff-run eco1-own-checks eco1-ci
+.PHONY: eco1-source eco1-synth eco1-layout eco1-signoff-run eco1-own-checks eco1-ci eco1-picture
 
 eco1-source: $(ECO_SOURCE)/design.json
 eco1-synth:  $(ECO_FLOW)/synth.v
@@ -131,6 +131,13 @@ eco1-own-checks: $(ECO_FLOW)/final.v $(ECO_FLOW)/synth.v
 	$(MAKE) --no-print-directory -k CHECK_DIR=$(ECO_FLOW) LOGS=$(ECO_LOGS) TIMES=$(ECO_FLOW)/times.txt \
 	  SIM_BUILD=$(ECO_BUILD)/sims SIM_NETLIST=$(ECO_FLOW)/final.v DESIGN_JSON=$(ECO_SOURCE)/design.json \
 	  final-scan-report final-scan-sim final-sims clock-skew hold-buffers scan-capture-sim
+
+# The patch's part of the die round the program SRAM, its cells in green
+eco1-picture: $(ECO_FLOW)/final.def
+	klayout -zz -r flow/routed_picture.py -rd source=$< -rd target=runs/eco1_routed.png \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd window="1380 1000 1880 1500" -rd highlight=eco1_
+	test $$(stat -c %s runs/eco1_routed.png) -lt 300000
 
 eco1-signoff-run: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v $(ECO_FLOW)/synth.v
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record

@@ -131,8 +131,12 @@ as many neighbours again. The tap buffers made the patch's own nets 89, and
 the neighbours came to 82. Runs E4 (202) and E5 (190) gave the same picture
 with other patches. The bound stays at the plan's 150, and the miss is open.
 
+![ECO 1 round the program SRAM's east end, run E6, new cells in green](runs/eco1_routed.png)
+
 runs/eco1_run.rst records the trials E0 and E1 and runs E2 to E6, and
-doc/design_review.rst (section 3) the review of the ECO's plan.
+doc/design_review.rst (section 3) the review of the ECO's plan. The picture
+shows x 1,380 to 1,880 um and y 1,000 to 1,500 um of the die (`make
+eco1-picture`).
 
 ## Closed and open
 
@@ -220,6 +224,7 @@ package rumur.
 | `make manifest LAYOUT_RUN=NAME` | runs/release_1.0_manifest.txt, the sha256 of every view with the commit and the run (scripts/release_manifest.py); `make manifest-bad` must refuse a missing LEF |
 | `make eco1-source eco1-synth eco1-layout` | ECO 1's patched RTL and testbench in build/eco1/source, their synthesis, and the patch, rounds, final stage and GDS on release 1.0's final database |
 | `make eco1-own-checks eco1-signoff-run` | the own checks and the sign-off run on ECO 1's layout |
+| `make eco1-picture` | runs/eco1_routed.png, the patch's part of the die with its cells marked |
 | `make pinout` | doc/pinout.rst from the final database |
 | `make test-logs` | runs/scan_capture.log and runs/mbist_gate.log from the last simulations, whose headers name LAYOUT_RUN and the commit |
 | `make picture routed-picture` | runs/placed.png and runs/routed.png |
