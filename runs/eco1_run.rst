@@ -337,9 +337,12 @@ changed, and 82 neighbours that detailed routing moved.
 
 * The bound of 150 nets routed again is missed in every run that reached it
   (E4 202, E5 190, E6 171). The patch's own nets are 89, and detailed
-  routing moves 80 to 110 neighbours while it connects them. Fewer
-  neighbours would need the router to keep release wires that it now rips
-  up, which no run has tried.
+  routing moves 80 to 110 neighbours while it connects them. In E6 the
+  neighbours are 82 release nets whose pins are unchanged, 17 of them clock
+  nets (the root ``clk_in``, eight core trunk nets, a leaf and seven nets of
+  the SPI clock tree), which the skew check saw unharmed. Fewer neighbours
+  would need the router to keep release wires that it now rips up, which no
+  run has tried.
 * E6 was run by hand. ``make signoff`` with ECO 1 built the ECO and started
   the sign-off runs only in run E4, from R13's checkout, and has not been run
   from a clean checkout.
