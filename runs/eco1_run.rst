@@ -339,7 +339,7 @@ changed, and 82 neighbours that detailed routing moved.
   (E4 202, E5 190, E6 171). The patch's own nets are 89, and detailed
   routing moves 80 to 110 neighbours while it connects them. In E6 the
   neighbours are 82 release nets whose pins are unchanged, 17 of them clock
-  nets (the root ``clk_in``, eight core trunk nets, a leaf and seven nets of
+  nets (the root ``clk_in``, eight core trunk nets, three leaves and five of
   the SPI clock tree), which the skew check saw unharmed. Fewer neighbours
   would need the router to keep release wires that it now rips up, which no
   run has tried.
