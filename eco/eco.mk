@@ -23,7 +23,7 @@ export ECO1_TAP_DIODE_SPAN ?= 300
 # The RTL list of the release, taken from the patched copy
 ECO_VERILOG = $(patsubst $(PROJECT_ROOT)/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
 
-.PHONY: eco1-source eco1-synth eco1-layout eco1-signoff-run eco1-own-checks eco1-ci eco1-picture
+.PHONY: eco1-source eco1-synth eco1-layout eco1-signoff-run eco1-own-checks eco1-ci eco1-picture eco1-wire-type-test
 
 eco1-source: $(ECO_SOURCE)/design.json
 eco1-synth:  $(ECO_FLOW)/synth.v
@@ -39,7 +39,7 @@ $(ECO_BUILD)/source.stamp: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv)
 $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/source.stamp $(wildcard constraints/*.sdc) flow/config.mk FORCE
 	$(call content_stamp)
 
-$(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl $(TIMING_SCRIPTS) \
+$(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl eco/wire_type.tcl $(TIMING_SCRIPTS) \
                          flow/routing.tcl flow/extract.tcl flow/timing.tcl FORCE
 	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_CLOSED_LAYERS) $(ECO1_TAP_SPAN) $(ECO1_TAP_DIODE_SPAN) $(ROUTE_SRAM_ADJUSTMENTS) \
 	  $(ECO_SRAM_ADJUSTMENTS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_REGION_ADJUSTMENTS))
@@ -142,6 +142,14 @@ eco1-picture: $(ECO_FLOW)/final.def
 eco1-signoff-run: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v $(ECO_FLOW)/synth.v
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record
 
+# set_wire_type keeps a wire as it is and refuses one that it would change
+eco1-wire-type-test:
+	@mkdir -p $(ECO_BUILD)
+	openroad -no_init -no_splash -exit eco/wire_type_test.tcl > $(ECO_BUILD)/wire_type_test.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/wire_type_test.log; exit 1; }
+	grep -v '^\[INFO' $(ECO_BUILD)/wire_type_test.log
+	grep -q '^wire_type_test: all cases pass$$' $(ECO_BUILD)/wire_type_test.log
+
 # Landing checks: the patch applies, and the patched design and bench pass
-eco1-ci: $(ECO_SOURCE)/design.json
+eco1-ci: $(ECO_SOURCE)/design.json eco1-wire-type-test
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1_ci
