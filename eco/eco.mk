@@ -20,6 +20,12 @@ export ECO1_TAP_SPAN ?= 50
 # gets a diode in the patch
 export ECO1_TAP_DIODE_SPAN ?= 300
 
+# Detailed routing of the patch (eco/patch_route.tcl): passes of the first
+# call, with every release wire FIXED, and the most calls, each of which
+# frees the release nets that the last one's markers name
+export ECO1_FIXED_PASSES ?= 6
+export ECO1_ROUTE_CALLS ?= 3
+
 # The RTL list of the release, taken from the patched copy
 ECO_VERILOG = $(patsubst $(PROJECT_ROOT)/%,$(ECO_SOURCE)/%,$(VERILOG_FILES))
 
@@ -39,9 +45,9 @@ $(ECO_BUILD)/source.stamp: $(ECO_PATCH) design.json $(wildcard rtl/*.sv tb/*.sv)
 $(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/source.stamp $(wildcard constraints/*.sdc) flow/config.mk FORCE
 	$(call content_stamp)
 
-$(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl eco/wire_type.tcl $(TIMING_SCRIPTS) \
-                         flow/routing.tcl flow/extract.tcl flow/timing.tcl FORCE
-	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_CLOSED_LAYERS) $(ECO1_TAP_SPAN) $(ECO1_TAP_DIODE_SPAN) $(ROUTE_SRAM_ADJUSTMENTS) \
+$(ECO_FLOW)/patch.stamp: $(FLOW_BUILD)/final.stamp eco/irq_sources.tcl eco/patch_route.tcl eco/wire_type.tcl \
+                         $(TIMING_SCRIPTS) flow/routing.tcl flow/extract.tcl flow/timing.tcl FORCE
+	$(call content_stamp,$(ECO_DIODE_SPAN) $(ECO_ROUTE_PASSES) $(ECO1_FIXED_PASSES) $(ECO1_ROUTE_CALLS) $(ECO1_CLOSED_LAYERS) $(ECO1_TAP_SPAN) $(ECO1_TAP_DIODE_SPAN) $(ROUTE_SRAM_ADJUSTMENTS) \
 	  $(ECO_SRAM_ADJUSTMENTS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_REGION_ADJUSTMENTS))
 
 $(ECO_FLOW)/rounds.stamp: $(ECO_FLOW)/patch.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl FORCE
@@ -94,6 +100,12 @@ $(ECO_FLOW)/patch.odb: $(ECO_FLOW)/patch.stamp | $(FLOW_BUILD)/final.odb
 	cp $(FLOW_BUILD)/final.odb $(ECO_FLOW)/start.odb
 	for corner in $(CORNERS); do cp $(FLOW_BUILD)/final.$$corner.spef $(ECO_FLOW)/start.$$corner.spef; done
 	$(call eco_stage,patch,eco/irq_sources.tcl)
+	rm -f $(ECO_FLOW)/patch_route* $(ECO_FLOW)/patch_freed.txt
+	for call in $$(seq 1 $(ECO1_ROUTE_CALLS)); do \
+	  ECO_ROUTE_CALL=$$call $(call eco_stage,patch_route_$$call,eco/patch_route.tcl); \
+	  if [ -e $(ECO_FLOW)/patch_route.done ]; then break; fi; \
+	done; \
+	test -e $(ECO_FLOW)/patch_route.done
 	$(call eco_extract,patch)
 	$(call eco_report,patch)
 

@@ -701,59 +701,37 @@ if {$overflow > 0} {
 }
 
 # ==============================================================================
-# Detailed route
+# The release's wires for detailed routing
 # ==============================================================================
 
 # The release's wires stay where they are. E6 left them ROUTED, and detailed
 # routing then moved 82 nets next to the patch's own routes, 17 of them clock
 # nets, to clear its markers. Every net that keeps its wires is made FIXED
-# here, which the router neither rips up nor writes back, and is set to
-# ROUTED again afterwards, with its wire compared to the one it had before.
+# here, which the router neither rips up nor writes back. eco/patch_route.tcl
+# routes the patch, sets them ROUTED again and compares each wire with the
+# one it had here, which patch_kept.txt holds.
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
-set kept_wires [dict create]
+set kept [open $::env(FLOW_BUILD)/patch_kept.txt w]
+set kept_nets 0
 set kept_changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
   if {[dict exists $changed_nets [$net getName]]} {
-    # A net that only gained a pin and still has its wires gets its branch
-    # from the router, so it stays ROUTED.
+    # A changed net that still has wires gets its new branch from the
+    # router, so it stays ROUTED.
     incr kept_changed
     continue
   }
   if {[wire_types [$net getWire]] ne "ROUTED"} {
     error "eco1: [$net getName] has wire types [wire_types [$net getWire]]"
   }
-  dict set kept_wires [$net getName] [wire_encoding [$net getWire]]
+  puts $kept [list [$net getName] [wire_encoding [$net getWire]]]
   set_wire_type $net FIXED
+  incr kept_nets
 }
-puts "eco1: [dict size $kept_wires] nets keep their wires as FIXED, $kept_changed changed nets keep theirs as ROUTED"
+close $kept
+puts "eco1: $kept_nets nets keep their wires as FIXED, $kept_changed changed nets keep theirs as ROUTED"
 
-file delete -force $reports/eco1_drc.rpt
-detailed_route -output_drc $reports/eco1_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
-dict for {name encoding} $kept_wires {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco1: detailed routing removed the wire of $name"
-  }
-  set_wire_type $net ROUTED
-  if {[wire_encoding [$net getWire]] ne $encoding} {
-    error "eco1: detailed routing changed the wire of $name"
-  }
-}
-puts "eco1: [dict size $kept_wires] kept wires are ROUTED again and unchanged"
-set violations 0
-if {[file exists $reports/eco1_drc.rpt]} {
-  set stream [open $reports/eco1_drc.rpt]
-  set violations [regexp -all {violation type} [read $stream]]
-  close $stream
-}
-puts "eco1: detailed route, $violations violations"
-puts "eco1: [check_antennas -report_file $reports/eco1_antennas.txt] nets break antenna rules"
-if {$violations > 0} {
-  write_db $::env(FLOW_BUILD)/patch_failed.odb
-  error "eco1: detailed routing of the patch left $violations violations"
-}
-
-save_stage patch
+save_stage patch_groute
