@@ -711,6 +711,58 @@ if {$overflow > 0} {
 # routes the patch, sets them ROUTED again and compares each wire with the
 # one it had here, which patch_kept.txt holds.
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
+
+# The router checks no FIXED wire against a cell, since both are fixed for
+# it, so a release wire on Metal1 across a new cell's pins would stay there
+# unseen: run E7 left 12 such shorts (among them net4669 across the new
+# irq_enable[2] flop, and _02995_ across a diode on map_wdata[2]), which
+# sign-off's routing and LVS checks found. A release net with Metal1 within
+# the layer's spacing of a new cell therefore stays ROUTED, freed for the
+# router from the start.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set halo [$metal1 getSpacing]
+set cell_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend cell_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set region [list [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 0}]] \
+                 [tcl::mathfunc::min {*}[lmap box $cell_boxes {lindex $box 1}]] \
+                 [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 2}]] \
+                 [tcl::mathfunc::max {*}[lmap box $cell_boxes {lindex $box 3}]]]
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2]
+        && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+set freed [open $::env(FLOW_BUILD)/patch_freed_start.txt w]
+set freed_names [dict create]
+set freed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set across {}
+  foreach shape [wire_layer_boxes [$net getWire] $metal1] {
+    if {![overlaps $shape $region]} {
+      continue
+    }
+    foreach cell_box $cell_boxes inst $new_cells {
+      if {[overlaps $shape $cell_box]} {
+        lappend across [$inst getName]
+      }
+    }
+  }
+  if {[llength $across]} {
+    puts $freed [list [$net getName] 0]
+    dict set freed_names [$net getName] 0
+    incr freed_nets
+    puts "eco1: [$net getName] has Metal1 across [lsort -unique $across], so it stays ROUTED"
+  }
+}
+close $freed
+puts "eco1: $freed_nets release nets with Metal1 across new cells stay ROUTED"
+
 set kept [open $::env(FLOW_BUILD)/patch_kept.txt w]
 set kept_nets 0
 set kept_changed 0
@@ -722,6 +774,9 @@ foreach net [$block getNets] {
     # A changed net that still has wires gets its new branch from the
     # router, so it stays ROUTED.
     incr kept_changed
+    continue
+  }
+  if {[dict exists $freed_names [$net getName]]} {
     continue
   }
   if {[wire_types [$net getWire]] ne "ROUTED"} {

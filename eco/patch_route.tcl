@@ -2,16 +2,19 @@
 # patch_route.tcl  ECO 1 detailed routing, one call of the router a session
 # ------------------------------------------------------------------------------
 # The patch stage (irq_sources.tcl) leaves the release's wires FIXED in
-# patch_groute.odb and their encodings in patch_kept.txt. Call 1 routes the
+# patch_groute.odb and their encodings in patch_kept.txt, except for the
+# nets with Metal1 across new cells, which it lists in
+# patch_freed_start.txt and leaves ROUTED. Call 1 routes the
 # patch's nets around them for ECO1_FIXED_PASSES passes. A marker that is
 # left is one that only a release wire can clear: the release nets that it
 # names are set ROUTED, so that the router may move them, and the next call
 # goes on from there for ECO_ROUTE_PASSES passes, up to ECO1_ROUTE_CALLS
 # calls. Each call is a session of its own, since the router keeps the nets
 # that it has read once, FIXED ones included, for the rest of a session: in
-# run E7 a second call in the same session moved none of the nets freed for
-# it. The last call sets every kept wire ROUTED again, checks it against
-# patch_kept.txt and writes patch.odb and patch_route.done.
+# the first attempt at run E7 a second call in the same session moved none
+# of the nets freed for it. The last call sets every kept wire ROUTED again,
+# checks it against patch_kept.txt and writes patch.odb and
+# patch_route.done.
 
 source $::env(FLOW_DIR)/open.tcl
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
@@ -31,9 +34,17 @@ while {[gets $stream line] >= 0} {
   dict set kept [lindex $line 0] [lindex $line 1]
 }
 close $stream
+# Nets freed by the patch stage (patch_freed_start.txt, call 0) and by the
+# calls before this one (patch_freed.txt)
 set freed [dict create]
-if {[file exists $build/patch_freed.txt]} {
-  set stream [open $build/patch_freed.txt]
+foreach list {patch_freed_start.txt patch_freed.txt} {
+  if {![file exists $build/$list]} {
+    if {$list eq "patch_freed_start.txt"} {
+      error "eco1: $build/$list is missing"
+    }
+    continue
+  }
+  set stream [open $build/$list]
   while {[gets $stream line] >= 0} {
     dict set freed [lindex $line 0] [lindex $line 1]
     dict unset kept [lindex $line 0]

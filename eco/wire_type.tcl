@@ -168,3 +168,60 @@ proc set_wire_type {net type} {
     error "set_wire_type: [$net getName]: wire types [wire_types $wire], not $type"
   }
 }
+
+# The boxes that a wire draws on one routing layer, {xmin ymin xmax ymax}
+# each in database units: its segments (at the layer's width, with half a
+# width beyond each end), the layer's shapes of its vias, and its patch
+# rectangles.
+proc wire_layer_boxes {wire layer} {
+  set half [expr {[$layer getWidth] / 2}]
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set current NULL
+  set previous {}
+  while {1} {
+    set op [dict get $::wire_decoder_ops [$decoder next]]
+    switch -- $op {
+      END_DECODE {
+        break
+      }
+      PATH - SHORT - VWIRE - JUNCTION {
+        set current [$decoder getLayer]
+        set previous {}
+      }
+      POINT - POINT_EXT {
+        set point [lrange [expr {$op eq "POINT" ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $previous] && [$current getName] eq [$layer getName]} {
+          lassign $previous x0 y0
+          lassign $point x1 y1
+          lappend boxes [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                              [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+        }
+        set previous $point
+      }
+      VIA - TECH_VIA {
+        set via [expr {$op eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+        if {[llength $previous]} {
+          lassign $previous x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq [$layer getName]} {
+              lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                  [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        }
+        set current [$decoder getLayer]
+      }
+      RECT {
+        if {[llength $previous] && [$current getName] eq [$layer getName]} {
+          set id [$decoder getJunctionId]
+          lassign [lmap i [list $id [incr id] [incr id] [incr id]] {$wire getData $i}] dx0 dy0 dx1 dy1
+          lassign $previous x y
+          lappend boxes [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+      }
+    }
+  }
+  return $boxes
+}

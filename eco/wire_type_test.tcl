@@ -4,6 +4,7 @@
 # A wire with a via, a junction, a patch rectangle and a pin connection turns
 # FIXED and back to ROUTED with its encoding unchanged. A wire that an
 # encoder rebuilds differently, and a net without a wire, must be refused.
+# wire_layer_boxes gives the wire's shapes on a layer.
 
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
 
@@ -78,6 +79,22 @@ expect "it turns ROUTED again, unchanged" {
   set_wire_type $net ROUTED
   if {[wire_types $wire] ne "ROUTED"} { error "types [wire_types $wire]" }
   if {[wire_encoding $wire] ne $original} { error "encoding changed" }
+}
+
+# The wire's boxes on Metal1 (width 160 nm): three segments, the via's
+# Metal1 shape and the patch rectangle; none on Metal3.
+expect "the wire's Metal1 and Metal3 boxes" {
+  set half [expr {[$metal1 getWidth] / 2}]
+  set want [list \
+    [list [expr {1000 - $half}] [expr {1000 - $half}] [expr {3000 + $half}] [expr {1000 + $half}]] \
+    [list [expr {3000 - $half}] [expr {1000 - $half}] [expr {5000 + $half}] [expr {1000 + $half}]] \
+    {4800 800 5200 1200} \
+    [list [expr {3000 - $half}] [expr {1000 - $half}] [expr {3000 + $half}] [expr {2500 + $half}]] \
+    {2900 2400 3100 2600}]
+  set got [wire_layer_boxes [$net getWire] $metal1]
+  if {[lsort $got] ne [lsort $want]} { error "Metal1: $got, not $want" }
+  set got [wire_layer_boxes [$net getWire] [$tech findLayer Metal3]]
+  if {$got ne ""} { error "Metal3: $got" }
 }
 
 # An encoder that moves a patch rectangle by 10 nm stands for any rebuilt
