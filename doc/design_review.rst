@@ -140,10 +140,11 @@ finding, its fix and the test or run that covers it.
 ID      Severity  Failing case                                          Fix                                                Covered by
 ======  ========  ====================================================  =================================================  ===========================
 E-1     serious   The register file lies on both sides of the program   Two groups, placed below and above the SRAM by     ECO patch stage: global
-                  SRAM. Placed at the centre of its pins, an enable     anchor registers. Release nets that only gain a    route overflow and
-                  flop landed on the SRAM, and 13 release nets that     pin keep their wires. Four new nets and one        detailed-route markers,
-                  gain a pin and cross it would have been routed        branch cross the SRAM.                             sign-off antenna and
-                  again in full.                                                                                           routing checks
+                  SRAM. Placed at the centre of its pins, an enable     anchor registers, and the SRAM's outline closed    route overflow and
+                  flop landed on the SRAM, and 13 release nets that     from Metal4 up to the patch's global routes. The   detailed-route markers,
+                  gain a pin and cross it would have been routed        incremental global router routes those 13 nets     sign-off antenna and
+                  again in full.                                        again all the same (run E7); the release's other   routing checks
+                                                                        wires are FIXED while the patch is routed.
 E-2     minor     The plan put diodes beside new gates only, so a       Every gate of a net routed again whose pins span   run E6: no antenna net after
                   release gate on a long net routed again had none.     more than 100 um gets a diode, as in the flow's    the patch; sign-off antenna
                                                                         ECO rounds. A long release net that only gains     passes
@@ -166,9 +167,12 @@ E-6     minor     Only two chains have 780 flops, so the third new      Each new
 E-7     minor     The register file's reset copy is on a chain. A       The specification says the TAP reset leaves        documented; no test
                   shift can leave it at 0, and leaving test mode        IRQ_ENABLE alone outside test mode, and the        (release 1.0 behaves the
                   through the TAP reset then resets IRQ_ENABLE.         tester gives a capture clock or rst_n first.       same for every register)
-E-8     minor     The nets_rerouted bound of 150 rests on an estimate:  The planned count is 75 to 80 with the extra       sign-off goals, run E6:
-                  clock, reset and scan enable may be three nets        tree nets. The bound stays at 150 and the ECO      171 nets, missed (E4 202,
-                  each, and the rounds and the router add nets.         run's figure is recorded against it.               E5 190): doc/eco1.rst, 3.4
+E-8     minor     The nets_rerouted bound of 150 rests on an estimate:  The planned count is 75 to 80 with the extra       sign-off goals: E4 202, E5
+                  clock, reset and scan enable may be three nets        tree nets. The bound stays at 150. The release's   190 and E6 171, missed; E7
+                  each, and the rounds and the router add nets.         wires are FIXED during the patch's detailed        123 and R15 128, met
+                                                                        routing, and only the release nets that its        (doc/eco1.rst, 3.3 and
+                                                                        markers name, or whose Metal1 crosses a new        3.4)
+                                                                        cell, are freed (eco/patch_route.tcl).
 ======  ========  ====================================================  =================================================  ===========================
 
 The reviewer found these sound: the irq timing (6.78 ns of setup slack on the

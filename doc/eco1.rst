@@ -159,22 +159,53 @@ least, so the chains end at seven of 781 and one of 782.
 3.3 Routing
 -----------
 
-New nets and nets that lost a pin are routed again from their guides, by
-incremental global routing and detailed routing with the route stage's layers
-and adjustments. A release net that only gains a pin keeps its wires and gets
-a branch, because 13 such nets already cross the program SRAM, where release
-1.0's rerouted nets left shorts against the SRAM's supply shapes (runs R9 and
-T5). For the same reason the SRAM's outline is closed from Metal4 up to the
-patch's global routes, and the nets that cross run round its east end. In a
-trial on R13's routed database without that closure, the enable and select
-nets were routed over the SRAM on Metal5 and TopMetal1, and detailed routing
-took 24 passes to come down from 645 markers to two shorts there. With it,
-the first trial on the final database closed in 5 passes. Each gate on a net
-routed again whose pins span more than 100 um gets a diode beside it, as in
-the flow's ECO rounds. A long release net that only gains a pin can still
-have its trunk moved onto Metal5 while the router connects the new pin, so
-each gate of such a net whose pins span more than 300 um gets a diode too,
-unless the release gave the net one for each gate.
+New nets and nets whose pins changed are routed again from their guides, by
+incremental global routing and detailed routing with the route stage's
+layers and adjustments. The script removes the wires of new nets and of nets
+that lost a pin, and meant a release net that only gains a pin to keep its
+wires and get a branch. The incremental global router, however, routes every
+net whose pins changed again and removes its wires: in run E7 none of the 89
+changed nets still had wires when detailed routing began. 13 of those nets
+cross the program SRAM, where release 1.0's rerouted nets left shorts
+against the SRAM's supply shapes (runs R9 and T5), so the SRAM's outline is
+closed from Metal4 up to the patch's global routes, and the nets that cross
+run round its east end. In a trial on R13's routed database without that
+closure, the enable and select nets were routed over the SRAM on Metal5 and
+TopMetal1, and detailed routing took 24 passes to come down from 645
+markers to two shorts there. With it, the first trial on the final database
+closed in 5 passes. Each gate on a net routed again whose pins span more
+than 100 um gets a diode beside it, as in the flow's ECO rounds, and each
+gate of a long release net (pins over 300 um apart) that gains a pin gets
+one too, unless the release gave the net one for each gate.
+
+Every other release net keeps its wires. Before detailed routing, the patch
+stage sets the wire of each one FIXED (eco/wire_type.tcl), which the router
+neither rips up nor writes back, and records its encoding. Detailed routing
+(eco/patch_route.tcl) then runs in calls, each a session of its own, since
+the router keeps the nets that it has read once, and whether they are
+FIXED, for the rest of a session. The first call routes the patch's nets
+round the fixed wires for 6 passes. Where a marker is left, only a release
+wire can clear it: the release nets that the markers name are set ROUTED,
+and the next call routes on with the router free to move them, for up to
+24 passes and 3 calls. The last call sets every kept wire ROUTED again and
+stops the stage if any differs from its recorded encoding. In run E7, 86
+markers were left after the first call (83 on Metal2, 2 on Metal3, 1 on
+Via1), 79 of them between a patch net and a release wire, and they named 34
+release nets; the
+second call closed in 4 passes, and 44,351 release wires came out as they
+went in. In run E6, where every release wire was left ROUTED, detailed
+routing moved 82 neighbours, 17 of them clock nets.
+
+The router checks a FIXED wire against nothing that is fixed for it, cells
+included, so E7's sign-off run found 12 shorts and 18 Metal1 spacing markers
+between release wires on Metal1 and the new cells and diodes placed over
+them. A release net with Metal1 within that layer's spacing (0.18 um) of a
+new cell or diode therefore stays ROUTED from the start (wire_layer_boxes in
+eco/wire_type.tcl): 11 nets in run E8, which the router moved off the new
+cells. E8's first call ended at 71 markers, all on Metal2, naming 29 release
+nets, and its second call closed in 4 passes; 44,345 release wires came out
+unchanged, and 40 release nets were freed in all, four of them clock leaf
+nets.
 
 A register's output is taken from its buffered copy nearest the new cell
 that has fewer than eight loads, through a buffer of the patch's own where
@@ -205,13 +236,15 @@ nets_rerouted     150     about 75 planned nets, and as many again
 ================  ======  ====================================================
 
 The sign-off check counts 37 to 40 cells added, with diodes and fill left
-out, and no cell moved. It counts 171 to 202 nets routed again in runs E4 to
-E6 (runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins
+out, and no cell moved. It counted 171 to 202 nets routed again in runs E4
+to E6 (runs/eco1_run.rst): the 40 new nets, the 49 release nets whose pins
 changed, and 80 to 110 neighbours that detailed routing moved, clock nets
-among them.
-The tap buffers made the patch's own nets 89 where the plan counted about
-75, and the neighbours came to 82 in E6, so the bound of 150 is missed. It
-stays as planned, and the miss is open.
+among them. With the release's wires fixed (section 3.3), run E7 counts 123:
+the same 89 nets of the patch's own and the 34 neighbours that its markers
+named, three of them clock leaf nets. Run R15, which built E8's layout again
+from a clean checkout, counts 128: the 89 nets of the patch's own and 39 of
+the 40 release nets freed for the router, the 11 with Metal1 across a new
+cell among them; the fortieth came out unchanged. The bound of 150 holds.
 
 4. Verification
 ===============

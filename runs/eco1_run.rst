@@ -1,6 +1,6 @@
-=========================================================
-ECO 1 on release 1.0: trials E0 and E1, and runs E2 to E6
-=========================================================
+======================================================================
+ECO 1 on release 1.0: trials E0 and E1, runs E2 to E8, and run R15
+======================================================================
 
 ECO 1 (doc/eco1.rst) was run by its script, eco/irq_sources.tcl, and then the
 flow's own ECO rounds, final stage and GDS with the ECO's build folder, on
@@ -287,20 +287,20 @@ net. The first ECO round found nothing to repair and ended the stage::
 The final stage filled the rows again and gave the figures below, on its own
 extraction read as sign-off reads it.
 
-======================================  =============  ==============
-Figure                                  R13 final      E6 final
-======================================  =============  ==============
-Setup WNS, slow                         +0.078 ns      +0.078 ns
-Hold WNS, fast                          +0.035 ns      +0.035 ns
-irq output setup, slow                  +0.350 ns      +0.349 ns
-rst_n recovery / removal                +0.680 / 1.339 +0.678 / 1.341 ns
-Internal slew and capacitance misses    0              0
-Core skew, slow / fast                  0.333 / 0.166  0.331 / 0.165 ns
-Cell area                               772,590 um2    773,170 um2
-Hold buffers                            2.43%          2.43%
-Utilization                             60.1%          60.2%
-Antenna rounds                          5              1 (no change)
-======================================  =============  ==============
+======================================  ==================  ==================
+Figure                                  R13 final           E6 final
+======================================  ==================  ==================
+Setup WNS, slow                         +0.078 ns           +0.078 ns
+Hold WNS, fast                          +0.035 ns           +0.035 ns
+irq output setup, slow                  +0.350 ns           +0.349 ns
+rst_n recovery / removal                +0.680 / 1.339 ns   +0.678 / 1.341 ns
+Internal slew and capacitance misses    0                   0
+Core skew, slow / fast                  0.333 / 0.166 ns    0.331 / 0.165 ns
+Cell area                               772,590 um2         773,170 um2
+Hold buffers                            2.43%               2.43%
+Utilization                             60.1%               60.2%
+Antenna rounds                          5                   1 (no change)
+======================================  ==================  ==================
 
 The own checks passed on E6's final netlist and database: the chain report
 (seven chains of 781 flops and one of 782), the shift simulation of all
@@ -332,20 +332,182 @@ signoff/pending. The goals give 40 cells added, none removed, resized or
 moved, and 171 nets routed again: 40 new nets, the 49 release nets whose pins
 changed, and 82 neighbours that detailed routing moved.
 
-7. Not run or open
-==================
+7. Run E7: the release's wires fixed
+====================================
 
-* The bound of 150 nets routed again is missed in every run that reached it
-  (E4 202, E5 190, E6 171). The patch's own nets are 89, and detailed
-  routing moves 80 to 110 neighbours while it connects them. In E6 the
-  neighbours are 82 release nets whose pins are unchanged, 17 of them clock
-  nets (the root ``clk_in``, eight core trunk nets, three leaves and five of
-  the SPI clock tree), which the skew check saw unharmed. Fewer neighbours
-  would need the router to keep release wires that it now rips up, which no
-  run has tried.
-* E6 was run by hand. ``make signoff`` with ECO 1 built the ECO and started
-  the sign-off runs only in run E4, from R13's checkout, and has not been run
-  from a clean checkout.
+E6's neighbours were moved by the router's repair passes, which rip up every
+net in a marker's window. E7 (d2d334c to ef35e45, by hand as E6, on 8
+threads, with run R14 beside it) keeps them: after global routing, the
+patch stage sets the wire of each release net that keeps its wires FIXED
+(eco/wire_type.tcl), and records its encoding. The router neither rips up
+nor writes back a FIXED net. The cells, diodes and global routes are E6's:
+40 cells, 87 diodes, 89 nets changed. None of the 89 still had wires at
+detailed routing, since incremental global routing takes the wires off
+every net whose pins changed, so 44,385 release nets were fixed.
+
+In one session, the router came down from 983 markers to 86 in 6 passes
+and stayed there: 83 on Metal2, 2 on Metal3 and one on Via1, 79 of them
+between a patch net and a release wire, which only moving the release wire
+could clear. Setting the 34 release nets that those markers named ROUTED and
+calling the router again in the same session changed nothing (169 markers
+for 8 passes): the router keeps the nets that it has read, and whether they
+are FIXED, for the rest of a session. That attempt was stopped.
+
+Detailed routing therefore moved to eco/patch_route.tcl, one call a
+session. Call 1 routed for 6 passes with every release wire fixed and
+ended at the same 86 markers; it set the 34 named nets ROUTED. Call 2 closed
+in 4 passes (97, 97, 97, 0 markers), and the 44,351 wires that stayed fixed
+came out with their encodings unchanged. Three of the 34 were clock leaf
+nets (two of clk_in, one of the SPI clock). The patch stage's figures were
+E6's (setup +0.078 ns, hold +0.035 ns, irq setup +0.351 ns, no antenna
+net), the first ECO round changed nothing, and patch to GDS took 39
+minutes.
+
+``signoff run --only frozen,goals`` on E7 counted 123 nets routed again (40
+new, 49 whose pins changed, 34 neighbours) and no start cell moved. The full
+sign-off run at ef35e45, however, gave **SIGNOFF FAIL** with 26 checks
+passed: routing, DRC and LVS failed on 12 shorts and 18 Metal1 spacing
+markers (M1.b), all between a release wire on Metal1 and a new cell, such as
+net4669 across the new irq_enable[2] flop and _02995_ across a diode on
+map_wdata[2]. The router checks no FIXED wire against a cell, since both
+are fixed for it, so it reported 0 markers. In E6 those nets were ROUTED and
+the router moved them. Setup, hold and the other checks passed as in E6, and
+the own checks passed on E7's netlist (the capture simulation among them:
+64 patterns, 399,936 bits, no mismatch).
+
+8. Run E8: the nets across new cells freed from the start
+=========================================================
+
+E8 (51eef25, by hand as E7, on 8 threads, with R14's ECO beside it) leaves
+ROUTED, from the start, each release net with Metal1 within the layer's
+spacing (0.18 um) of a new cell or diode, found from the decoded wires
+(wire_layer_boxes in eco/wire_type.tcl). There were 11, the nets of E7's
+shorts among them; one is a clock leaf net of clk_in.
+
+======================================  ==============================
+Step                                    E8
+======================================  ==============================
+Cells, diodes, nets changed             40, 87, 89 (as E6 and E7)
+Release nets freed from the start       11 (Metal1 across a new cell)
+Call 1, release wires fixed             6 passes: 1,068, 248, 215, 104,
+                                        88, 71 markers; 71 left, all on
+                                        Metal2, naming 29 release nets
+Call 2, those 29 freed                  closed in 4 passes (71, 71, 71, 0)
+Release wires kept                      44,345, each unchanged
+Release nets freed in all               40, four of them clock leaf nets
+Antenna nets after the patch            0
+First ECO round                         changes nothing
+======================================  ==============================
+
+The patch stage's and final stage's figures are E6's: setup +0.078 ns,
+hold +0.035 ns, irq setup +0.351 ns at the patch and +0.352 ns at the final
+stage, skew 0.331 ns slow and 0.165 ns fast, cell area 773,170 um2, hold
+buffers 2.43%, utilization 60.2%. The own checks passed on E8's final
+netlist (sha256 beff93a177b8e576, the same as E6's), the capture simulation
+among them with 64 patterns, 399,936 bits and no mismatch
+(runs/eco1_scan_capture.log, runs/eco1_mbist_gate.log). E8's sign-off run
+at 51eef25 had passed every check that had ended by 1,049 s, routing
+(6 of 6), frozen, equiv and slack (105 of 105) among them, when the machine
+was shut down; DRC, LVS, the goals and the simulations had not ended. Run
+R15 built the same layout again from a clean checkout and ran its sign-off
+in full (section 9).
+
+9. Run R15: ``make signoff`` from a clean checkout
+===================================================
+
+R15 ran ``make signoff SIGNOFF_JOBS=6`` in a clean clone of 51eef25 with an
+empty build folder, on a new machine of the same kind (15 cores, 48 GB).
+It built release 1.0 from synthesis to its GDS, then ECO 1's patched RTL,
+synthesis, patch, routing calls, ECO round, final stage and GDS, and then
+ran both sign-off runs (6 threads each) and both sets of own checks side by
+side. It ended with exit status 0 after 2:51:12 (10,272 s), of which 1:36
+went to release 1.0's layout and 25 minutes to ECO 1's, on a machine about
+twice as fast as R13's in detailed routing (route 2,847 s against 5,996 s).
+
+Release 1.0 came out as R13's: the same final netlist (sha256
+45c102f0288f0593), the same final-stage figures (setup +0.078 ns, hold
++0.035 ns) and the same sign-off figures. ECO 1 came out as E8's, with the same
+count at each step: 11 nets freed from the start, 71 markers after call 1
+naming 29 release nets, call 2 closed in 4 passes, 44,345 release wires
+kept unchanged, 40 nets freed in all with the same four clock leaf nets,
+and the same final netlist (sha256 beff93a177b8e576).
+
+=======================================  =========================================
+Step (R15)                               Time (s)
+=======================================  =========================================
+Release 1.0: synthesis to stitch         128
+Release 1.0: tree and its repair         251
+Release 1.0: route                       2,847 (97 antenna nets, as R13),
+                                         and 87 for extraction and timing
+Release 1.0: ECO rounds 1 to 5           2,183 with extraction and timing
+                                         (eco_5 changes nothing)
+Release 1.0: final stage to filled GDS   336
+ECO 1: patch stage                       133
+ECO 1: routing calls 1 and 2             558 and 278
+ECO 1: extraction, timing, ECO round     277 (the round changes nothing)
+ECO 1: final stage to filled GDS         340
+Both sign-off runs side by side          about 3,000 (DRC 2,949 s in release
+                                         1.0's, 2,901 s in ECO 1's)
+=======================================  =========================================
+
+ECO 1's sign-off run (``signoff run signoff/frogmouth_eco1.toml -j 6
+--record``) ended in::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    OPEN  electrical   31 of 46 items passed
+    PASS  slack        105 of 105 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          26 of 26 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2901 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN frogmouth_eco1 (not signed off): 28 passed; open: electrical;
+    not applicable: lock, rebuilt, levels, faults, record
+
+Its figures: setup +0.078188 ns and hold +0.035134 ns, 0 DRC markers, LVS
+26 of 26, 0 antenna nets, 126.1 mW and 1.04% (12.5 mV) IR drop, coverage
+99.2% of lines and 96.6% of branches, mutants 27 of 30 and 18 of 20. The
+goals give 40 cells added (at most 150), none removed, resized or moved,
+and 128 nets routed again (at most 150): the 89 nets of the patch's own
+(40 new and 49 release nets whose pins changed) and 39 of the 40 release
+nets that were freed for the router. The fortieth, u_core.prog_rdata[0],
+freed from the start for its Metal1 beside a new cell, came out with its
+wires unchanged (its encoding in release 1.0's and ECO 1's final databases,
+compared with wire_encoding of eco/wire_type.tcl). Electrical is open only
+on the 15 capacitance items of the pad load, the frogmouth_eco1 row of
+signoff/pending. The record is in runs/signoff.csv.
+
+Release 1.0's sign-off run beside it ended in SIGNOFF OPEN with 27 checks
+passed and electrical open on its pending row, with R13's figures (setup
++0.078188 ns, hold +0.035134 ns, DRC 0, LVS 26 of 26, 1.04% IR drop). R13
+counted 28, the lock check among them: in a clone outside the project's
+working folder the lock check finds no lock to compare against and reports
+itself not applicable, in both runs. Run in the project's checkout at
+51eef25, ``signoff run --only lock`` passed for both configurations (2 of
+2 and 1 of 1 items).
+
+Both sets of own checks passed in R15: on ECO 1's final netlist, the chain
+report (seven chains of 781 and one of 782), the shift simulation of all
+eight chains, both reset simulations, gate-level MBIST (0000h in 10,249
+cycles) and its four stuck cells, skew (0.331 ns slow, 0.165 ns fast, within
+0.6 ns) and hold buffers (2.43%), and the capture simulation with 64
+patterns, 399,936 bits and no mismatch.
+
+10. Not run or open
+===================
+
+* Run R14, an earlier ``make signoff`` in a clean clone of d2d334c, built
+  release 1.0; its ECO part, whose recipe was then older than its scripts,
+  stopped at the patch's extraction, and its second attempt at 51eef25 was
+  ended by the machine's shutdown. R15 replaces it.
+* E8's own sign-off run was ended by the machine's shutdown before DRC, LVS
+  and the goals ended; R15's ECO 1 sign-off run, on the same layout, ran in
+  full.
 * E4's and E5's frozen and goal figures come from sign-off runs with
   ``--only frozen,goals`` and output folders of their own. E5's full
   sign-off run was stopped once E6's GDS existed, so E5 has no DRC or LVS

@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 ECO trials on R11's database: slew, capacitance, antennas
-=====================================================
+=========================================================
 
 R11's sign-off run (r9_r10_closure.rst, section 5) failed on two classes
 only: antenna (15 nets) and electrical (39 slow-corner slew pins and about

@@ -14,32 +14,32 @@ showed that round's routing would not close; that change is reverted
 1. Stages
 =========
 
-==============  ==========  ===============================================
-Stage           Time (s)    Result
-==============  ==========  ===============================================
-synth to stitch 168         as R11
-cts             328         tree and its repair in ten scenes
-route           3,848       4,016 SRAM-edge diodes; repair on global routes
-                            with 25% slew and capacitance margins: 6
-                            internal misses left (659 before repair);
-                            detailed routing closed; 97 antenna nets
-eco_1           744         97 antenna nets given 155 diodes; 2 drivers
-                            resized and 3 buffers for slew and capacitance;
-                            6 hold buffers; 22 diodes at the gates of nets
-                            routed again; 166 cells changed, 18 nets routed
-                            again; routing closed in 12 passes; 17 antenna
-                            nets
-eco_2           568         36 diodes, 1 buffer, 5 hold buffers, 14 gate
-                            diodes; 42 cells changed, 12 nets routed again;
-                            8 passes; 3 antenna nets
-eco_3           533         3 diodes, 1 hold buffer, 3 gate diodes; 4 cells
-                            changed, 2 nets routed again; 4 passes; 1 antenna
-                            net
-eco_4           437         1 diode; 4 passes; 0 antenna nets
-eco_5           126         changes nothing: the stage ends
-final, GDS      about 250   fill cells, extraction, seal ring, merge,
-                            notches, fill
-==============  ==========  ===============================================
+================  ==========  ===============================================
+Stage             Time (s)    Result
+================  ==========  ===============================================
+synth to stitch   168         as R11
+cts               328         tree and its repair in ten scenes
+route             3,848       4,016 SRAM-edge diodes; repair on global routes
+                              with 25% slew and capacitance margins: 6
+                              internal misses left (659 before repair);
+                              detailed routing closed; 97 antenna nets
+eco_1             744         97 antenna nets given 155 diodes; 2 drivers
+                              resized and 3 buffers for slew and capacitance;
+                              6 hold buffers; 22 diodes at the gates of nets
+                              routed again; 166 cells changed, 18 nets routed
+                              again; routing closed in 12 passes; 17 antenna
+                              nets
+eco_2             568         36 diodes, 1 buffer, 5 hold buffers, 14 gate
+                              diodes; 42 cells changed, 12 nets routed again;
+                              8 passes; 3 antenna nets
+eco_3             533         3 diodes, 1 hold buffer, 3 gate diodes; 4 cells
+                              changed, 2 nets routed again; 4 passes; 1 antenna
+                              net
+eco_4             437         1 diode; 4 passes; 0 antenna nets
+eco_5             126         changes nothing: the stage ends
+final, GDS        about 250   fill cells, extraction, seal ring, merge,
+                              notches, fill
+================  ==========  ===============================================
 
 Route stage, on its own extraction read as sign-off reads it: setup
 +0.076 ns, hold -0.012 ns at the fast corner, 6 internal slew and

@@ -15,21 +15,21 @@ the route stage took 1.6 times as long, with other runs beside it.
 The table below gives each stage's time and result, and R12's passes for
 comparison.
 
-==============  ==========  ===============================================
-Stage           Time (s)    Result
-==============  ==========  ===============================================
-synth to stitch 193         as R12
-cts             419         tree and its repair in ten scenes
-route           5,996       detailed routing closed; 97 antenna nets, as R12
-eco_1           1,266       166 cells changed, 18 nets routed again; routing
-                            closed in 12 passes (R12: 12); 17 antenna nets
-eco_2           1,085       8 passes (R12: 8); 3 antenna nets
-eco_3           1,133       4 passes (R12: 4); 1 antenna net
-eco_4           1,046       4 passes (R12: 4); 0 antenna nets
-eco_5           208         changes nothing: the stage ends
-final, GDS      about 520   fill cells, extraction, seal ring, merge,
-                            notches, fill
-==============  ==========  ===============================================
+================  ==========  ===============================================
+Stage             Time (s)    Result
+================  ==========  ===============================================
+synth to stitch   193         as R12
+cts               419         tree and its repair in ten scenes
+route             5,996       detailed routing closed; 97 antenna nets, as R12
+eco_1             1,266       166 cells changed, 18 nets routed again; routing
+                              closed in 12 passes (R12: 12); 17 antenna nets
+eco_2             1,085       8 passes (R12: 8); 3 antenna nets
+eco_3             1,133       4 passes (R12: 4); 1 antenna net
+eco_4             1,046       4 passes (R12: 4); 0 antenna nets
+eco_5             208         changes nothing: the stage ends
+final, GDS        about 520   fill cells, extraction, seal ring, merge,
+                              notches, fill
+================  ==========  ===============================================
 
 2. Final stage
 ==============

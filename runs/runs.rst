@@ -56,11 +56,24 @@ E4      fafb0e0    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0        
 E5      3d634f7    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
 E6      4209291    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
                                +0.078 (so)                  +0.035 so            0 so
+E7      ef35e45    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
+                               +0.078 (so)                  +0.035 so            18 so
+E8      51eef25    GDS         +0.078 (ext)   0.00 (ext)    +0.035     0         0      773,170      eco1_run.rst
+R14     d2d334c    GDS, then   +0.078 (ext)   0.00 (ext)    +0.035     0         0      772,590      eco1_run.rst
+                   ECO 1
+                   (stopped)
+R15     51eef25    GDS and     +0.078 (ext)   0.00 (ext)    +0.035     0         0      772,590      eco1_run.rst
+                   ECO 1 GDS   +0.078 (so)                  +0.035 so            0 so   773,170
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
-run's record lists. E0 to E6 are ECO 1 on R13's routed (E0) and final (E1 to E6)
-databases; their DRC figure is the patch stage's router markers. R3's and R5's DRC figures are the markers
+run's record lists. E0 to E8 are ECO 1 on R13's routed (E0) and final (E1 to E8)
+databases; their DRC figure is the patch stage's router markers, and "so"
+the sign-off run's (E7: 18 Metal1 spacing markers between release wires and
+new cells). R14 and R15 are ``make signoff`` in clean clones: R14 built
+release 1.0 and stopped in ECO 1 (an older recipe, then the machine's
+shutdown); R15 built release 1.0 as R13 and ECO 1 as E8, and ran both
+sign-off runs (runs/eco1_run.rst, section 9). R3's and R5's DRC figures are the markers
 left when the second detailed routing, after antenna repair, was stopped.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing

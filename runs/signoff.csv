@@ -30,8 +30,8 @@ frogmouth_eco1,hold_slack_ns,0.035134
 frogmouth_eco1,max_delays_ns,30
 frogmouth_eco1,multicycles,3
 frogmouth_eco1,period_ns,10
-frogmouth_eco1,power_mw,126.134
-frogmouth_eco1,setup_slack_ns,0.078186
+frogmouth_eco1,power_mw,126.135
+frogmouth_eco1,setup_slack_ns,0.078188
 frogmouth_eco1,synth_cells,42114
 frogmouth_eco1,timed_endpoints,102178
 frogmouth_eco1,wire_length_um,3.86965e+06

@@ -29,12 +29,15 @@ runs/release_1.0_manifest.txt.
 
 **Release 1.1** is release 1.0 with ECO 1, which adds the IRQ_ENABLE register
 (doc/eco1.rst). It is made by a scripted ECO on release 1.0's final database
-(run E6, commit 4209291) and has its own sign-off configuration
-(signoff/frogmouth_eco1.toml). Its sign-off run gives **SIGNOFF FAIL** with 28
-checks passed. Electrical is open on release 1.0's pending row, and the goal
-for nets routed again is missed, at 171 against the plan's bound of 150.
-Release 1.1's layout exists, but it is **not released** while that goal
-fails. The Release 1.1 section below gives its figures beside release 1.0's.
+(commit 51eef25) and has its own sign-off configuration
+(signoff/frogmouth_eco1.toml). Run R15, `make signoff` in a clean clone of
+51eef25 with an empty build folder, built release 1.0 (as R13) and then
+ECO 1, and ECO 1's sign-off run gave **SIGNOFF OPEN** with 28 checks passed:
+the one open item is electrical, held by release 1.0's pad-load row, which
+is as true of the ECO, since it changes no pad, port or board load. Every
+goal of the ECO is met, 40 cells added and 128 nets routed again among
+them. Release 1.1 is released, like release 1.0, **not signed off**. The
+Release 1.1 section below gives its figures beside release 1.0's.
 
 ## Release 1.0
 
@@ -97,13 +100,14 @@ flow's own ECO rounds, final stage and GDS run on the ECO's folder
 
 | Item | |
 |---|---|
-| Commit | 4209291 for the layout (run E6); the checks ran at 8f79456, which changes only documents |
-| Build | run E6, eco/eco.mk's commands by hand on R13's final database, 26 minutes from the patch to the GDS on 8 threads (runs/eco1_run.rst, section 6) |
-| Verdict | SIGNOFF FAIL, 28 checks passed; electrical open on the pending row of release 1.0, and goals failed on nets_rerouted |
-| Open | release 1.0's pad load (the frogmouth_eco1 row of signoff/pending, the same 65 pins); nets routed again, 171 against the plan's bound of 150 |
+| Commit | 51eef25 for the layout and its checks; later commits change only documents and run records |
+| Build | run R15, `make signoff SIGNOFF_JOBS=6` in a clean clone of 51eef25 with an empty build folder: release 1.0 as R13, then ECO 1 on its final database (25 minutes from the patch to the GDS on 8 threads), then both sign-off runs side by side, 2:51:12 in all (runs/eco1_run.rst, section 9); the same layout as run E8 by hand (section 8) |
+| Verdict | SIGNOFF OPEN, 28 checks passed; open: electrical, held by the frogmouth_eco1 row of signoff/pending |
+| Open row | release 1.0's pad load, the same 65 pins in each of the 15 mode and corner items; ECO 1 changes no pad, port or board load |
 
-Every figure below is from run E6 and its sign-off run, unless another run
-is named. "Flow" is the final stage's own report on its extracted wires.
+Every figure below is from run R15's ECO 1 build, its sign-off run and its
+own checks, unless another run is named. "Flow" is the final stage's own
+report on its extracted wires.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -111,10 +115,11 @@ is named. "Flow" is the final stage's own report on its extracted wires.
 | Coverage on the patched RTL | 90% of lines and branches | 99.2% lines, 96.6% branches | sign-off coverage | met |
 | Mutants on the patched RTL | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | sign-off mutants | met |
 | ECO netlist against the patched RTL | proved | equiv 6 of 6 against the patched RTL's synthesis; rtl passed | sign-off equiv, rtl | met |
-| Setup and hold, every mode, slow and fast | 0 ns | +0.078186 / +0.035134 ns, as release 1.0; slack 105 of 105 items | sign-off slack; flow | met |
+| Setup and hold, every mode, slow and fast | 0 ns | +0.078188 / +0.035134 ns, as release 1.0; slack 105 of 105 items | sign-off slack; flow | met |
 | Internal slew, capacitance and fan-out | within Liberty's limits | no internal pin over | sign-off electrical; flow | met |
 | Board load on the pads | as release 1.0 | 65 pins past their tables, as release 1.0 | sign-off electrical | open, signoff/pending |
 | Static IR drop at MBIST power | 1.6% | 1.04% (12.5 mV) at 126.1 mW | sign-off power and ir | met (estimate: typical SRAM views) |
+| irq at the pad within its core cycle | 0 ns | +0.352 ns setup to the irq pad, slow | flow; sign-off slack | met |
 | Core skew, hold buffers | 0.6 ns, 10% | 0.331 / 0.165 ns, 2.43% | own (scripts/clock_skew.tcl, scripts/hold_buffers.tcl) | met |
 | Chains within one flop | within one | 7 chains of 781, 1 of 782 | own (scripts/scan_report.py) | met |
 | Scan shift and capture on the final netlist | every chain flushes; 64 capture patterns match | 8 chains flush; 64 patterns, 399,936 bits, 0 mismatches | own (tests/scan), runs/eco1_scan_capture.log | met |
@@ -122,18 +127,22 @@ is named. "Flow" is the final stage's own report on its extracted wires.
 | DRC, LVS, antennas | clean | 0 markers; LVS 26 of 26; 0 antenna nets | sign-off drc, lvs, antenna | met |
 | Start cells moved, pins, outline | unchanged | 0 changes | sign-off frozen | met |
 | Logic cells added | at most 150 | 40 (21 gates, 3 flops, 16 tap buffers); 87 diodes beside them, which the count leaves out | sign-off goals | met |
-| Nets routed again | at most 150, the plan's bound | 171: 40 new, 49 release nets whose pins changed, and 82 neighbours that detailed routing moved | sign-off goals | missed |
+| Nets routed again | at most 150, the plan's bound | 128: 40 new, 49 release nets whose pins changed, and 39 release nets that the router was free to move (40 freed, one unchanged) | sign-off goals | met |
+| Release wires kept | every release net outside the patch unchanged | 44,345 wires FIXED while the patch routed, each unchanged after | ECO patch stage (eco/patch_route.tcl) | met |
 
 The nets routed again are the 40 new nets, the 49 release nets whose pins
-changed, and 82 neighbours that detailed routing moved while it connected the
-patch, clock nets among them. The plan counted about 75 nets of its own and
-as many neighbours again. The tap buffers made the patch's own nets 89, and
-the neighbours came to 82. Runs E4 (202) and E5 (190) gave the same picture
-with other patches. The bound stays at the plan's 150, and the miss is open.
+changed, and 39 release nets that detailed routing was allowed to move. The
+patch stage sets every other release wire FIXED while it routes the patch
+(eco/wire_type.tcl), frees only the release nets whose Metal1 lies across a
+new cell (11) and those that the router's remaining markers name (29, in a
+second call of its own), and checks after routing that each of the 44,345
+kept wires is unchanged (eco/patch_route.tcl; doc/eco1.rst, 3.3). Runs E4 to
+E6, which left every release wire free, counted 171 to 202, and E7, which
+fixed them all, had 12 shorts across new cells at sign-off.
 
-![ECO 1 round the program SRAM's east end, run E6, new cells in green](runs/eco1_routed.png)
+![ECO 1 round the program SRAM's east end, run E8, new cells in green](runs/eco1_routed.png)
 
-runs/eco1_run.rst records the trials E0 and E1 and runs E2 to E6, and
+runs/eco1_run.rst records the trials E0 and E1, runs E2 to E8 and R15, and
 doc/design_review.rst (section 3) the review of the ECO's plan. The picture
 shows x 1,380 to 1,880 um and y 1,000 to 1,500 um of the die (`make
 eco1-picture`).
@@ -168,6 +177,16 @@ another record is named; run R13 repeated every figure):
   R12's sign-off runs).
 * Core skew 0.333 ns slow and 0.166 ns fast, hold buffers 2.43% (own checks
   on R12).
+* ECO 1 (release 1.1): every goal of its sign-off configuration, 40 cells
+  added, no start cell moved and 128 nets routed again against the plan's
+  bound of 150, with DRC, LVS, antennas, routing, equivalence to the patched
+  RTL and slack in every mode at every corner passing (run R15's ECO 1
+  sign-off run, SIGNOFF OPEN on the pad-load row alone). E6's miss of the
+  bound (171) was closed by keeping the release's wires FIXED while the
+  patch routes, and E7's shorts across new cells by freeing the release
+  nets whose Metal1 lies across them (runs/eco1_run.rst, sections 7 to 9).
+* `make signoff` from a clean checkout with ECO 1: run R15, exit status 0
+  (see Using it).
 
 Open:
 
@@ -185,12 +204,14 @@ Open:
   ended at zero antenna nets; that is a result of few changes, not a
   guarantee. ECO 1 closes the SRAM's outline to its own global routes
   (runs/eco1_run.rst, trial E0), and gives the gates of long release nets
-  that gain a pin their diodes before routing, so that E6 needed no antenna
-  round.
-* ECO 1's goal for nets routed again: 171 in run E6 against the plan's bound
-  of 150, so its sign-off run fails (runs/eco1_run.rst, section 7).
-* `make signoff` with ECO 1 has not been run from a clean checkout (see
-  Using it).
+  that gain a pin their diodes before routing, so that E6 to E8 and R15
+  needed no antenna round.
+* The lock check compares the checkout's locked files with a lock kept
+  beside the project's working folder. R15's clean clone lay in another
+  folder, so there the check reported itself not applicable in both runs,
+  and R15's release 1.0 run counts 27 checks passed where R13's, whose
+  clone found the lock, counted 28. Run in the working checkout at
+  51eef25, `signoff run --only lock` passes for both configurations.
 
 ## RTL freeze
 
@@ -236,15 +257,15 @@ and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums, the scan and MBIST logs and the layout
 picture in this repository are R13's. The present `make signoff`, which adds
-ECO 1, has not been run from a clean checkout. Run E4 ran it at fafb0e0 in
-R13's checkout, where every release stamp matched R13's, so make built only
-ECO 1 and then started both sign-off runs and both sets of own checks side
-by side. E4's patch broke the fan-out limit and its sign-off run was
-stopped (runs/eco1_run.rst, section 4). E6, whose figures release 1.1
-gives, ran eco/eco.mk's commands by hand. From an empty build folder, the
-whole should take about R12's 10,549 s for release 1.0, half an hour for
-the ECO and the length of the two sign-off runs side by side, about five
-hours in all on this machine, but that is not measured. The GDS and
+ECO 1, completed as one command from an empty build folder in run R15 (a
+clean clone of 51eef25, `make signoff SIGNOFF_JOBS=6`, exit status 0 after
+10,272 s on a machine of the same kind, 15 cores and 48 GB): release 1.0 to
+its GDS in 1 h 36 min, with R13's netlist and figures, ECO 1 to its GDS in
+25 minutes, with E8's netlist and figures, and the two sign-off runs and
+both sets of own checks side by side in about an hour
+(runs/eco1_run.rst, section 9). The release 1.1 logs
+runs/eco1_scan_capture.log and runs/eco1_mbist_gate.log are run E8's, on the
+same final netlist (sha256 beff93a177b8e576). The GDS and
 the SPEFs record the time they were written, so their checksums differ
 between two builds of the same layout; those of the netlists, the LEF, the
 Liberty views and the SDCs do not.
