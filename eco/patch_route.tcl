@@ -128,16 +128,7 @@ if {[llength $markers] && [llength $newly] && $call < $::env(ECO1_ROUTE_CALLS)} 
 }
 
 # Last call: the kept wires are ROUTED again, each as it was
-dict for {name encoding} $kept {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    error "eco1: detailed routing removed the wire of $name"
-  }
-  set_wire_type $net ROUTED
-  if {[wire_encoding [$net getWire]] ne $encoding} {
-    error "eco1: detailed routing changed the wire of $name"
-  }
-}
+check_kept_wires $block $kept
 puts "eco1: [dict size $kept] kept wires are ROUTED again and unchanged;\
       [dict size $freed] release nets were freed for the router: [dict keys $freed]"
 foreach net [$block getNets] {

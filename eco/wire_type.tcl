@@ -42,6 +42,24 @@ foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM 
   dict set wire_decoder_ops [set odb::dbWireDecoder_$name] $name
 }
 
+# Sets each kept wire ROUTED again and checks it against the encoding that
+# was recorded before routing: kept is a dict of net name to encoding, as in
+# patch_kept.txt. A kept net whose wire is gone or differs stops the ECO.
+# Returns how many wires it checked.
+proc check_kept_wires {block kept} {
+  dict for {name encoding} $kept {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco1: detailed routing removed the wire of $name"
+    }
+    set_wire_type $net ROUTED
+    if {[wire_encoding [$net getWire]] ne $encoding} {
+      error "eco1: detailed routing changed the wire of $name"
+    }
+  }
+  return [dict size $kept]
+}
+
 proc set_wire_type {net type} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {

@@ -4,7 +4,8 @@
 # A wire with a via, a junction, a patch rectangle and a pin connection turns
 # FIXED and back to ROUTED with its encoding unchanged. A wire that an
 # encoder rebuilds differently, and a net without a wire, must be refused.
-# wire_layer_boxes gives the wire's shapes on a layer.
+# wire_layer_boxes gives the wire's shapes on a layer. check_kept_wires
+# passes a kept wire that is unchanged and refuses one changed or removed.
 
 source [file join [file dirname [file normalize [info script]]] wire_type.tcl]
 
@@ -120,6 +121,27 @@ rename ::wire_type_test_encoder ::odb::dbWireEncoder
 set bare [odb::dbNet_create $block bare]
 expect_error "a net without a wire" "*has no wire*" {
   set_wire_type $bare FIXED
+}
+
+# check_kept_wires: a kept wire that comes back as recorded passes and is
+# ROUTED again; one whose encoding differs, and one that is gone, are refused.
+# The refused rebuild above left the wire with its rectangle moved, so the
+# encoding recorded here is the wire as it now stands.
+set recorded [wire_encoding $wire]
+expect "a kept wire, unchanged, is ROUTED again" {
+  set_wire_type $net FIXED
+  if {[check_kept_wires $block [dict create routed $recorded]] != 1} { error "count" }
+  if {[wire_types $wire] ne "ROUTED"} { error "types [wire_types $wire]" }
+}
+expect_error "a kept wire that routing changed" "*changed the wire of routed*" {
+  set_wire_type $net FIXED
+  check_kept_wires $block [dict create routed [lreplace $recorded end end 0]]
+}
+expect_error "a kept wire that routing removed" "*removed the wire of bare*" {
+  check_kept_wires $block [dict create bare {}]
+}
+expect_error "a kept net that is gone" "*removed the wire of gone*" {
+  check_kept_wires $block [dict create gone {}]
 }
 
 if {$failures > 0} {
