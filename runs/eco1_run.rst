@@ -498,6 +498,19 @@ cycles) and its four stuck cells, skew (0.331 ns slow, 0.165 ns fast, within
 0.6 ns) and hold buffers (2.43%), and the capture simulation with 64
 patterns, 399,936 bits and no mismatch.
 
+At c05bf0e, which moves the last call's check of the kept wires into a
+procedure with a test of its own (check_kept_wires, make
+eco1-wire-type-test), ``make eco1-layout`` in R15's checkout built ECO 1
+again from the patch stage: the same 44,345 kept wires unchanged, the same
+40 nets freed, and a final netlist and DEF byte-identical to R15's. ``signoff run --only
+frozen,goals,routing`` on that build, with an output folder of its own,
+passed frozen (3 of 3) and routing (6 of 6), and the three goals that
+those checks measure: 40 cells added, none moved and 128 nets routed again.
+Its other three goals (throughput, MBIST cycles, die area) rest on checks
+that the partial run left out, which it reported as having no figure, so
+that partial run ended SIGNOFF FAIL on goals; R15's full run judged them
+all.
+
 10. Not run or open
 ===================
 

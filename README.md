@@ -100,7 +100,7 @@ flow's own ECO rounds, final stage and GDS run on the ECO's folder
 
 | Item | |
 |---|---|
-| Commit | 51eef25 for the layout and its checks; later commits change only documents and run records |
+| Commit | 51eef25 for the layout and its checks; c05bf0e moves the ECO's kept-wire check into a tested procedure and builds a byte-identical final DEF and netlist (runs/eco1_run.rst, section 9); later commits change only documents and run records |
 | Build | run R15, `make signoff SIGNOFF_JOBS=6` in a clean clone of 51eef25 with an empty build folder: release 1.0 as R13, then ECO 1 on its final database (25 minutes from the patch to the GDS on 8 threads), then both sign-off runs side by side, 2:51:12 in all (runs/eco1_run.rst, section 9); the same layout as run E8 by hand (section 8) |
 | Verdict | SIGNOFF OPEN, 28 checks passed; open: electrical, held by the frogmouth_eco1 row of signoff/pending |
 | Open row | release 1.0's pad load, the same 65 pins in each of the 15 mode and corner items; ECO 1 changes no pad, port or board load |
@@ -128,7 +128,7 @@ report on its extracted wires.
 | Start cells moved, pins, outline | unchanged | 0 changes | sign-off frozen | met |
 | Logic cells added | at most 150 | 40 (21 gates, 3 flops, 16 tap buffers); 87 diodes beside them, which the count leaves out | sign-off goals | met |
 | Nets routed again | at most 150, the plan's bound | 128: 40 new, 49 release nets whose pins changed, and 39 release nets that the router was free to move (40 freed, one unchanged) | sign-off goals | met |
-| Release wires kept | every release net outside the patch unchanged | 44,345 wires FIXED while the patch routed, each unchanged after | ECO patch stage (eco/patch_route.tcl) | met |
+| Release wires kept | every release net outside the patch unchanged | 44,345 wires FIXED while the patch routed, each unchanged after | own, in the ECO's last routing call (check_kept_wires, eco/wire_type.tcl; `make eco1-wire-type-test` sees it refuse a changed or removed wire) | met |
 
 The nets routed again are the 40 new nets, the 49 release nets whose pins
 changed, and 39 release nets that detailed routing was allowed to move. The
