@@ -521,6 +521,10 @@ all.
 * E8's own sign-off run was ended by the machine's shutdown before DRC, LVS
   and the goals ended; R15's ECO 1 sign-off run, on the same layout, ran in
   full.
+* set_wire_type (eco/wire_type.tcl) refuses a wire that its rebuild would
+  change, but the rebuilt wire stays in the database that it was given. The
+  ECO stage then stops without saving, so no such database is written, but
+  the procedure itself does not restore the wire.
 * E4's and E5's frozen and goal figures come from sign-off runs with
   ``--only frozen,goals`` and output folders of their own. E5's full
   sign-off run was stopped once E6's GDS existed, so E5 has no DRC or LVS

@@ -128,7 +128,7 @@ report on its extracted wires.
 | Start cells moved, pins, outline | unchanged | 0 changes | sign-off frozen | met |
 | Logic cells added | at most 150 | 40 (21 gates, 3 flops, 16 tap buffers); 87 diodes beside them, which the count leaves out | sign-off goals | met |
 | Nets routed again | at most 150, the plan's bound | 128: 40 new, 49 release nets whose pins changed, and 39 release nets that the router was free to move (40 freed, one unchanged) | sign-off goals | met |
-| Release wires kept | every release net outside the patch unchanged | 44,345 wires FIXED while the patch routed, each unchanged after | own, in the ECO's last routing call (check_kept_wires, eco/wire_type.tcl; `make eco1-wire-type-test` sees it refuse a changed or removed wire) | met |
+| Release wires kept | each release wire that is not freed for the router comes out unchanged | 44,345 wires FIXED while the patch routed, each unchanged after | own, in the ECO's last routing call (check_kept_wires, eco/wire_type.tcl; `make eco1-wire-type-test` sees it refuse a changed or removed wire) | met |
 
 The nets routed again are the 40 new nets, the 49 release nets whose pins
 changed, and 39 release nets that detailed routing was allowed to move. The
