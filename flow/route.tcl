@@ -228,8 +228,14 @@ if {$register_setup < $::env(ROUTE_SETUP_GATE) || $hold < -0.1 || $overflow > 0}
 # after repair with a 20% margin here, and their repair on the detailed
 # routes took a second detailed routing that did not converge in the
 # crowded box over the program SRAM. The margin is 50%, and the detailed
-# routes are only checked.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
+# routes are only checked. The repair puts diodes only: jumpers (a short
+# hop to the layer two above, which R20's repair put on 419 nets) live in
+# the guides alone, and detailed routing is free to route the long wire on
+# one layer again. R20 still had 116 antenna nets on its detailed routes
+# (ratios 200 to 3,900, on Metal4, Metal5 and TopMetal1), and the 233 diodes
+# that its first ECO round put on them started that round's routing at
+# 3,468 markers.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50 -diode_only
 check_placement -verbose
 
 set_thread_count $::env(NUM_CORES)
