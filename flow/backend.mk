@@ -88,12 +88,15 @@ export ROUTE_REGION_ADJUSTMENTS ?= 960 980 1800 1420 Metal4 0.4 \
 export ROUTE_SRAM_ADJUSTMENTS ?= Metal4 0.4
 # Run E20d, a repeat of R20's first round, left 277 of its 739 markers
 # after two passes over the program SRAM, 182 of them against its supply
-# shapes, on antenna nets that gained a diode. With 0.8 of Metal4 off over
-# every SRAM for the round (run E20e, on R20's routed database) the same two
-# passes left 527, 1 of them there; but on R21's routed database the same
-# share stopped the round's incremental global routing (GRT-0232, congestion
-# too high), so the rounds take no more than the route stage.
-export ECO_SRAM_ADJUSTMENTS   ?=
+# shapes, on antenna nets that gained a diode: repair_antennas destroys the
+# wires of each net that it repairs (seen on R20's routed database), and
+# the round routes the whole net again. With 0.8 of Metal4 off over every
+# SRAM for the round's global routing (E20e) those nets go round the SRAMs,
+# and the same round's routing closed in 8 passes (E20h). On R21's routed
+# database that share stopped incremental global routing at GRT-0232
+# (congestion too high, on the kept routes over the SRAMs), so the rounds
+# end incremental global routing with -allow_congestion (eco.tcl).
+export ECO_SRAM_ADJUSTMENTS   ?= Metal4 0.8
 
 # Decap cells break M1.b next to routed Metal1, so only plain fill is used
 export FINAL_FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -115,11 +115,15 @@ if {![llength $changed] && $removed == 0} {
 # ==============================================================================
 
 # Only the nets of new buffers and delay cells are routed again from their
-# guides, since their loads moved from one net to another. A net that
-# gained a diode, or whose cell was resized in place, keeps its wires and
-# detailed routing adds the missing connection. Routing the whole of such a
-# net again sent long nets back across the program SRAM, where the rerouted
-# rounds of run R9 kept 20 to 75 shorts against its supply straps.
+# guides, since their loads moved from one net to another. A net whose cell
+# was resized in place keeps its wires. A net that gained a diode has lost
+# its wires inside repair_antennas and is routed again whole. Its wires
+# cannot be kept: in run E20g, which gave each such net its wires back
+# after the repair, detailed routing closed in 7 passes but joined none of
+# the 233 new diodes, without a marker, and the same 117 nets broke the rule
+# with the same ratios. Routing the whole of a net again sent long nets back
+# across the program SRAM, where the rerouted rounds of run R9 kept 20 to 75
+# shorts against its supply straps; ECO_SRAM_ADJUSTMENTS keeps them off.
 set nets [dict create]
 foreach inst $changed {
   if {[dict exists $before [$inst getName]] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
@@ -235,7 +239,10 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+# The routed nets over the SRAMs stay as they are, and may overflow the
+# round's share there (ECO_SRAM_ADJUSTMENTS); the nets routed again go
+# round them.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 
 set_thread_count $::env(NUM_CORES)
 proc route_violations {report} {
