@@ -131,6 +131,9 @@ export ECO_DIODE_SPAN    ?= 100
 # Buffer that the ECO stage puts beside a driver with no stronger size
 # whose net misses slew or capacitance on the extracted wires
 export ECO_BUFFER_CELL   ?= sg13g2_buf_4
+# A cell that an ECO round resizes and the legalizer moves further than
+# this (um) gets its old size and place back (eco.tcl)
+export ECO_MAX_MOVE      ?= 20
 export ECO_DELAY_CELLS  ?= sg13g2_buf_1 0.115 0.060 sg13g2_dlygate4sd1_1 0.222 0.103 \
                            sg13g2_dlygate4sd2_1 0.301 0.144 sg13g2_dlygate4sd3_1 0.584 0.273
 
@@ -165,7 +168,7 @@ $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
 	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
-	  $(ECO_DIODE_SPAN))
+	  $(ECO_DIODE_SPAN) $(ECO_MAX_MOVE))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE
 	$(call content_stamp,$(FINAL_FILL_CELLS))

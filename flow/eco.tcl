@@ -36,6 +36,18 @@ set_routing_adjustments [concat $::env(ROUTE_SRAM_ADJUSTMENTS) $::env(ECO_SRAM_A
 
 set before [instance_masters]
 
+# Cells whose resizing an earlier round took back (below) keep their size
+set kept_sizes_file $::env(FLOW_BUILD)/eco_0_kept_sizes.txt
+set ::eco_kept_sizes {}
+if {[file exists $kept_sizes_file]} {
+  set stream [open $kept_sizes_file]
+  set ::eco_kept_sizes [read $stream]
+  close $stream
+}
+foreach name $::eco_kept_sizes {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 # Nets of every one-input cell, so that the nets a removed buffer joined
 # can be routed again
 set buffer_nets [dict create]
@@ -83,6 +95,9 @@ lassign [repair_electrical $::env(ECO_BUFFER_CELL) $round] resized buffered
 puts "eco: round $round, $resized drivers resized and $buffered buffers inserted for slew and capacitance"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
+foreach name $::eco_kept_sizes {
+  [$block findInst $name] setDoNotTouch 0
+}
 
 set changed {}
 set locked  {}
@@ -221,14 +236,73 @@ dict for {name net} $nets {
 puts "eco: round $round, $sink_diodes diodes beside the gates of long nets routed again"
 
 # Only the new and resized cells move: the others are locked while the
-# legalizer runs.
+# legalizer runs. A resized cell that finds no room beside it is taken
+# far: in run R23's first round the legalizer put a register resized to
+# sg13g2_sdfrbpq_2 181 um away, at the end of a long clock wire (its clock
+# pin's slew 0.47 ns at the slow corner, and core skew from 0.52 to 0.77
+# ns), and clock buffers resized to sg13g2_buf_16 up to 174 um away. A
+# resized cell that moves more than ECO_MAX_MOVE um gets its old size and
+# place back, and the new cells are legalized round it again; later rounds
+# leave its size (ECO_MAX_MOVE in backend.mk). The nets of
+# every resized cell that moved are routed again, since their kept wires
+# end at its old pins.
+set dbu [$block getDbUnitsPerMicron]
+set placed_at [dict create]
+foreach inst $changed {
+  dict set placed_at [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-foreach inst $locked {
+set taken_back {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $placed_at $name] x0 y0 orient
+  lassign [$inst getLocation] x y
+  set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  if {$moved > $::env(ECO_MAX_MOVE)} {
+    puts "eco: round $round, $name ([[$inst getMaster] getName]) moved [format %.1f $moved] um and gets its\
+          old size ([dict get $before $name]) and place back"
+    replace_cell $name [dict get $before $name]
+    $inst setOrient $orient
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus LOCKED
+    lappend taken_back $inst
+    set stream [open $kept_sizes_file a]
+    puts $stream $name
+    close $stream
+  } elseif {$moved > 0} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+if {[llength $taken_back]} {
+  detailed_placement
+}
+foreach inst [concat $locked $taken_back] {
   $inst setPlacementStatus PLACED
 }
+set far {}
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [$block findInst $name] eq "NULL"} {
+    continue
+  }
+  lassign [dict get $placed_at $name] x0 y0
+  lassign [$inst getLocation] x y
+  lappend far [list $name [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]]
+}
+set far [lsort -real -decreasing -index 1 $far]
+puts "eco: round $round, [llength $taken_back] resized cells taken back; new cells moved by the\
+      legalizer up to [format %.1f [expr {[llength $far] ? [lindex $far 0 1] : 0}]] um ([lindex $far 0 0])"
 check_placement -verbose
 global_connect
 check_supply_pins

@@ -79,6 +79,16 @@ proc stronger_cells {master} {
   lmap other [lsort -integer $sizes] { string cat ${family}_ $other }
 }
 
+# A cell with a register clock pin (flops and latches)
+proc is_register {master} {
+  foreach pin [get_lib_pins -of_objects [lindex [get_lib_cells */$master] 0]] {
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Returns the number of resized drivers and of inserted buffers. The
 # buffers are named after the round.
 proc repair_electrical {buffer_cell round} {
@@ -121,7 +131,14 @@ proc repair_electrical {buffer_cell round} {
     set iname  [get_full_name $inst]
     set master [get_property $inst ref_name]
     set fixed 0
-    foreach cell [stronger_cells $master] {
+    # A register keeps its size and gets a buffer: the kit's larger flops
+    # are wider, and in run R23's first round the legalizer found room for
+    # one resized to sg13g2_sdfrbpq_2 only 181 um away, at the end of a
+    # long clock wire.
+    # So does a cell whose resizing an ECO round took back (eco.tcl).
+    set kept [expr {[info exists ::eco_kept_sizes] && [[sta::sta_to_db_inst $inst] getName] in $::eco_kept_sizes}]
+    set sizes [expr {[is_register $master] || $kept ? {} : [stronger_cells $master]}]
+    foreach cell $sizes {
       replace_cell $iname $cell
       if {[net_violations $name] == 0} {
         puts "electrical: $iname $master -> $cell for net $name"
@@ -136,7 +153,7 @@ proc repair_electrical {buffer_cell round} {
         replace_cell $iname $master
       }
       set loads [get_pins -of_objects $net -filter "direction == input"]
-      set dbinst [$block findInst $iname]
+      set dbinst [sta::sta_to_db_inst $inst]
       set box    [[$dbinst findITerm [get_property $driver lib_pin_name]] getBBox]
       set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

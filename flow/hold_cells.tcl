@@ -121,7 +121,8 @@ proc strengthen_clock_drivers {slew_limit} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf*_clk_in $name] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    if {![string match clkbuf*_clk_in $name] || [[$inst getMaster] getName] ne "sg13g2_buf_8"
+        || ([info exists ::eco_kept_sizes] && $name in $::eco_kept_sizes)} {
       continue
     }
     if {[get_property [get_pins $name/X] slew_max_rise] > $slew_limit} {
