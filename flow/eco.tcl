@@ -91,13 +91,16 @@ puts "eco: round $round, $clock_buffers clock buffers made stronger"
 # runs until a round changes nothing.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -repair_tns 100
+# The kept sizes bind setup repair only: slew repair buffers such a cell's
+# net instead, which a driver marked dont_touch refuses (RSZ-3003, seen in
+# run R24's second round).
+foreach name $::eco_kept_sizes {
+  [$block findInst $name] setDoNotTouch 0
+}
 lassign [repair_electrical $::env(ECO_BUFFER_CELL) $round] resized buffered
 puts "eco: round $round, $resized drivers resized and $buffered buffers inserted for slew and capacitance"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
-foreach name $::eco_kept_sizes {
-  [$block findInst $name] setDoNotTouch 0
-}
 
 set changed {}
 set locked  {}
