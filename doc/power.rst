@@ -443,6 +443,15 @@ registers and the 13 SRAMs, which runs on every edge, the delay cells that
 balance it, and the gates' buffers, which run only while their gate is
 open.
 
+Release run R24 (runs/r22_r23_release_2_0.rst, section 5) measured the
+final database, after the ECO rounds and fill, by the same checks: the
+sign-off run's power check at the MBIST workload gave 92.55 mW (clock
+12.05, sequential 3.91, combinational 0.89, macro 75.57, pad 0.13), 26.6%
+below release 1.1, and signoff/frogmouth_power_func.toml gave 236.02 mW at
+the functional workload (clock 14.13, sequential 7.40, combinational 1.67,
+macro 6.09, pad 206.71), 10.6% below release 1.1. Both targets are met;
+both figures are estimates on the typical SRAM views.
+
 8. Verification
 ===============
 

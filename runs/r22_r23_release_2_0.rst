@@ -1,6 +1,6 @@
-=================================================================
-Runs R22, R23 and E20f to E20h: antenna diodes and the ECO rounds
-=================================================================
+========================================================================
+Runs R22 to R25 and E20f to E20h: antenna diodes and the ECO rounds
+========================================================================
 
 Runs R18 to R21 (r18_r20_release_2_0.rst) left release 2.0 with no ECO
 round that closed: R19's stalled, R20's was stopped after 25 passes on 49
@@ -122,4 +122,116 @@ eco_2       329       start: setup +0.066 ns, hold -0.091 ns (fast, SRAM
                       hold buffers; 48 cells changed, 76 nets routed again;
                       routing closed in 6 passes (303, 205, 174, 15, 15, 0);
                       0 antenna nets
+eco_3       76        changes nothing: the stage ends
 ==========  ========  =======================================================
+
+The final stage read setup +0.066 ns (tap_tdo), registers +0.621 ns, hold
++0.033 ns at the fast corner, gate enables +0.398 ns setup and +0.197 ns
+hold in every mode, no internal slew or capacitance miss, cell area
+720,117 um2 and hold buffers 1.78%.
+
+R23's sign-off run ended ``SIGNOFF FAIL frogmouth (not signed off): 26
+passed; failed: clocks; open: electrical``. Among the passes: antenna (0
+nets), equiv 6 of 6, slack 105 of 105 (setup +0.065908 ns, hold +0.032584
+ns), routing, LVS 26 of 26, DRC 3 of 3, IR, power 5 of 5 (MBIST workload
+92.65 mW, an estimate on the typical SRAM views), mutants 2 of 2 (80.0% by
+the design's own bench alone) and gatesim 24 of 24. Electrical is open on
+the pad-load row of signoff/pending alone (65 pins in each of its 15 mode
+and corner items, no internal pin). Clocks failed on 2 of 6,380 register
+clock pins at the typical corner, in every mode: the worst is
+u_core.u_logger1.u_record.u_collar.bist_en at 282.54 ps. The project's
+clock-skew check failed too (slow spread 0.770 ns against 0.600), on the
+same register at 3.388 ns (the next latest is 3.186 ns, the earliest
+2.618 ns); the other own checks passed (chains, scan shift, reset, MBIST
+with and without stuck cells, gated flops, hold buffers 1.78%).
+
+The cause is the first ECO round's slew repair. It resized that register
+to sg13g2_sdfrbpq_2 for the load on its output, and the legalizer, with
+every unchanged cell locked, found no gap wide enough nearer than 181 um
+(the cells fill 98% of the 20 um square round the register, diodes 4% of
+it). The register then sat at the end of a 181 um branch of its gate
+buffer's net, whose slew at the slow corner read 0.47 ns. A comparison of
+R23's route and final databases found the same with the clock buffers
+resized to sg13g2_buf_16: 17 moved, 14 of them by 11 to 174 um.
+
+5. Runs R24 and R25
+===================
+
+Commit 6976a41 changes the ECO rounds so that a resized cell that the
+legalizer moves more than ECO_MAX_MOVE (20 um) gets its old size and place
+back, and keeps it in later rounds; the nets of a resized cell that moved
+at all are routed again; and the slew repair resizes no register (one
+gets a buffer). A trial on a copy of R23's routed database took back 10
+resized cells in the first round (clock buffers moved 22 to 174 um, two
+fanout buffers 31 and 92 um) and closed its routing in 5 passes. One
+repeat of that trial at 4 threads stopped after its routing closed with
+the Tcl error ``invalid command name "sere"`` inside ``detailed_route``'s
+post-processing; the same round at 8 threads in run R24, and the trial
+with one pass, did not, and the cause was not found.
+
+Run R24 is ``make signoff`` of 6976a41. Its route stage took 2,018 s and
+left 34 antenna nets. Its first ECO round took back 7 resized cells and
+closed its routing in 5 passes (1,295, 335, 278, 7, 0 markers), with 3
+antenna nets left. Its second round stopped at RSZ-3003: the slew repair
+could not put a buffer after a driver that the round had marked
+dont_touch, to keep its size during setup repair. Commit d9b98a7 lifts that
+mark before the slew repair, and R24's clone was moved to it after the
+route stage; make redid the stage from the ECO rounds. Run R25 is ``make
+signoff`` of d9b98a7 in a clean clone.
+
+R24's second start redid the ECO stage from the route stage's database.
+Its rounds:
+
+==========  ========  =======================================================
+Round       Time (s)  Result
+==========  ========  =======================================================
+eco_1       316       34 antenna nets; 15 clock buffers made stronger; 8
+                      drivers resized and 18 buffers inserted for slew and
+                      capacitance; 7 resized cells taken back (moved 22 to
+                      174 um); a new slew buffer moved 171 um by the
+                      legalizer; 107 cells changed, 74 nets routed again;
+                      routing closed in 5 passes (1,295, 335, 278, 7, 0);
+                      3 antenna nets
+eco_2       274       3 antenna nets; 1 driver resized and 1 buffer
+                      inserted; 6 cells changed, 7 nets routed again;
+                      routing closed in 4 passes (136, 47, 50, 0); 0
+                      antenna nets
+eco_3       78        changes nothing: the stage ends
+==========  ========  =======================================================
+
+The final stage read setup +0.066 ns (tap_tdo), registers +0.678 ns, hold
++0.047 ns at the fast corner, gate enables +0.316 ns setup and +0.195 ns
+hold in every mode, no internal slew or capacitance miss, cell area
+719,377 um2 (58.8%) and hold buffers 1.69%. Read at the typical corner as
+in section 4, no register clock pin is over 0.150 ns (worst 0.128 ns).
+
+Its sign-off run (``signoff run signoff/frogmouth.toml -j 7 --record``)
+ended::
+
+    SIGNOFF OPEN frogmouth (not signed off): 27 passed; open: electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Electrical is open on the pad-load row of signoff/pending alone (65 pins in
+each of its 15 items, no internal pin). Clocks passed 55 of 55, slack 105
+of 105 (setup +0.06556 ns, hold +0.047188 ns), antenna, equiv 6 of 6, LVS
+26 of 26, DRC 3 of 3, IR, gatesim 24 of 24, mutants (80.0% by the design's
+own bench alone, as the check notes), coverage (99.3% lines, 97.2%
+branches), bench 17 of 17 (200 MB/s, MBIST 10,249 cycles) and power (MBIST
+workload 92.55 mW, an estimate). The second make took 56 minutes from the
+ECO stage to the end of the sign-off run. Every own check run beside it
+passed: floorplan, chains, scan shift and capture, reset, MBIST with and
+without stuck cells, clock gates, core skew (0.522 ns slow, 0.246 ns
+fast), gated flops and hold buffers (1.69%).
+
+After the sign-off run, on R24's build: the functional power check
+(signoff/frogmouth_power_func.toml, ``--only power -j 1``) gave 236.02 mW,
+an estimate; ``make views views-check`` passed and ``make manifest
+RELEASE=2.0 LAYOUT_RUN=R24`` wrote runs/release_2.0_manifest.txt (the
+clone's only uncommitted change was the runs/signoff.csv that the sign-off
+run had recorded, copied into this repository); ``make routed-picture``
+wrote runs/routed.png; and ``make pinout`` on its final database wrote
+doc/pinout.rst with every pad row as in release 1.1.
+
+Run R25, ``make signoff`` of d9b98a7 as one command in a clean clone, had
+closed its route stage (37 antenna nets) and was in its ECO rounds when
+this record was written.

@@ -93,7 +93,17 @@ R21     8b989a2,   route; ECO  +0.076 (ext)   0.00 (ext)    +0.028     0        
         425ebae    stopped
 L28     b6dda14~   route (GR   +0.023 (GR)    0.00 (GR)     +0.059     0         n/a    718,809      r18_r20_release_2_0.rst
                    repair)
-R22     b6dda14    running                                                                           r18_r20_release_2_0.rst
+R22     b6dda14    route       n/a            n/a           n/a        n/a       n/a    n/a          r22_r23_release_2_0.rst
+                   stopped
+E20f    ea7ad64+   ECO (2      n/a            n/a           n/a        0         726    n/a          r22_r23_release_2_0.rst
+                   passes)
+E20g    ea7ad64+   ECO         n/a            n/a           n/a        0         0      n/a          r22_r23_release_2_0.rst
+E20h    94613f9~   ECO         n/a            n/a           n/a        0         0      n/a          r22_r23_release_2_0.rst
+R23     ea7ad64,   sign-off    +0.066 (ext)   0.00 (ext)    +0.033     0         0      720,117      r22_r23_release_2_0.rst
+        94613f9    (FAIL)      +0.066 (so)                  +0.033 so
+R24     6976a41,   sign-off    +0.066 (ext)   0.00 (ext)    +0.047     0         0      719,377      r22_r23_release_2_0.rst
+        d9b98a7    (OPEN)      +0.066 (so)                  +0.047 so
+R25     d9b98a7    running                                                                           r22_r23_release_2_0.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -113,7 +123,11 @@ detailed routing: R18's route stage after 59 passes, R19's first ECO round
 when one routing worker had run alone for 50 minutes. R20's "so" figures
 are sign-off's slack check on its routed database, and L27 ran
 febbbeb's flow (the same as 8b989a2's) in the working build before it was
-committed.
+committed. E20f and E20g ran on ea7ad64 with an ECO round of their own
+(r22_r23_release_2_0.rst, section 3), E20h on 94613f9's round before it was
+committed; E20g's routing closed but left its diodes unjoined. R23 ran on
+ea7ad64 up to its route stage and on 94613f9 from its ECO stage, and R24 on
+6976a41 up to its first ECO round and on d9b98a7 from the ECO stage.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

@@ -11,7 +11,7 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.0, run R20 before its ECO rounds](runs/routed.png)
+![Routed chip, release 2.0, run R24](runs/routed.png)
 
 The repository holds three releases of the same chip. Each is built by
 `make signoff` in a checkout of its commit, from an empty build folder.
@@ -20,7 +20,7 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | HEAD | in progress, not signed off: runs R19 to R21 routed with every timing and skew figure met on their extracted routes (R20 also both power targets), but no ECO round has closed; run R22 builds HEAD's flow |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | d9b98a7 (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (run R24); both power targets met (estimates); views and manifest from run R24 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in), and `make signoff` builds and signs off release 2.0.
@@ -45,38 +45,48 @@ and site 3 FIFO SRAMs face south, toward their control logic. doc/power.rst
 gives the plan, the power breakdown of release 1.1 and the gates, and
 doc/design_review.rst (section 4) its review.
 
-Runs L20 to L28, E20d, E20e and R17 to R22 led to the present flow
+Runs L20 to L28, E20d to E20h and R17 to R25 led to the present flow
 (runs/l20_first_gated_layout.rst, runs/l21_gate_clones.rst,
-runs/r17_release_2_0.rst, runs/r18_r20_release_2_0.rst). Run R20 is `make
-signoff` of commit ade2dab in a clean clone with an empty build folder; its
-first ECO round was stopped after 25 passes of detailed routing, so it has
-no final database. Release 2.0 therefore has no sign-off verdict yet. The figures
-below are run R20's routed database (extracted, as the route stage reports
-it, and the power check on it), R17's where R20 has none, and the
-project's checks on the RTL, unless another source is named. The flow at
-HEAD adds to R20's commit the clock buffers of runs/r18_r20_release_2_0.rst
-(sections 5 and 9); run R22 builds it and was routing at landing.
+runs/r17_release_2_0.rst, runs/r18_r20_release_2_0.rst,
+runs/r22_r23_release_2_0.rst). Run R24 is `make signoff` in a clean clone
+with an empty build folder: commit 6976a41 up to its route stage, and
+d9b98a7 from its ECO stage on, after its second ECO round had stopped on
+an error of the round's own script (d9b98a7 changes only the ECO rounds,
+and make redid nothing before them). Its sign-off run ended:
 
-| Target | Limit | Release 2.0 so far | Source | State |
+    SIGNOFF OPEN frogmouth (not signed off): 27 passed; open: electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Electrical is open on the one row of signoff/pending, the pad load (65
+pins in each of its 15 mode and corner items, no internal pin), as in
+releases 1.0 and 1.1, so release 2.0 is **not signed off** either. Every
+own check of `make signoff` passed beside it. Run R25, `make signoff` of
+d9b98a7 as one command in a clean clone, was running at landing. The
+figures below are R24's unless another source is named: "sign-off" is its
+sign-off run, "flow" its final stage's report, "own" the project's checks
+run by `make signoff` on its build.
+
+| Target | Limit | Release 2.0 | Source | State |
 |---|---|---|---|---|
-| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench (CI run on 06c9181) | met |
+| Sign-off checks | pass | 27 passed, electrical open on the pad-load row alone; antenna 0 nets, equiv 6 of 6 (gates and buffers proved against the RTL), LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 105 of 105, routing, IR, power, gatesim 24 of 24, mutants, coverage, bench | sign-off, R24 | open (pad load) |
+| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench | met |
 | Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage (CI run) | met |
-| Mutants | 85% of 30, 70% of 20 | 26 of 30 (86.7%) with the extra testbench (tests/benches/frogmouth_extra_tb.sv), control 100%; 24 of 30 by the locked testbench alone, which is what binds at a release | sign-off mutants (CI run) | met outside a release run |
-| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,265 after cloning in R17 (1,302 in R20, each with a buffer); functional gates still during MBIST, collars still in function, every gate open in shift | own (make clock-gates-sim) on the RTL and on R17's routed netlist (827 s) | met on RTL and routed netlist |
-| Flops behind a gate | (report) | 5,914 of 6,379 (92.7%): 5,386 functional, 493 MBIST, 35 TAP | own (scripts/gated_flops.tcl), R17 routed | |
-| Utilization of the kept outline | 56% | 55.5% starting (release 1.1: 56.9%) | own (check_floorplan), CI run | met (outline kept) |
-| Setup, all modes, slow | 0 ns | +0.068 ns (tap_tdo); registers +0.653 ns | flow, R20 route (extracted) | met so far |
-| Hold, all modes | 0 ns | +0.014 ns fast | flow, R20 route (extracted) | met so far |
-| Gate enables | 0 ns | setup +0.268 ns (capture +0.320 ns), hold +0.202 ns, every mode | flow, R20 route (extracted) | met so far |
-| Core skew, gated leaves counted | 0.6 ns | 0.399 ns slow, 0.195 ns fast | own (scripts/clock_skew.tcl), R20 routed | met so far |
-| Clock slew at the registers | 150 ps at the typical corner (sign-off clocks) | R17: 2,921 of 6,380 pins over (worst 226.87 ps); read at the typical corner on the route stage's slow-corner wires, which read about 9% slower than sign-off's: R19 worst 0.147 ns behind the gates, R20 0.132 ns behind the gate buffers; free registers far from their tree buffer or behind a delay cell 85 um away: 2 pins over in R19 (worst 0.212 ns), 4 in R20 (worst 0.205 ns) | R17's sign-off run; own reading of R19 and R20 (runs/r18_r20_release_2_0.rst) | open |
-| Hold buffers | 10% of cell area | 1.62% | flow, R20 route repair | met so far |
-| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.16 mW (clock 11.72, sequential 3.91), 26.9% below release 1.1 | sign-off power check on R20's routed database | met (estimate: typical SRAM views) |
-| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 235.64 mW (clock 13.81, sequential 7.40, pads 206.69), 10.7% below release 1.1; R19, with clones of 4 and no buffer: 238.76 mW | signoff/frogmouth_power_func.toml on R20's routed database | met (estimate) |
-| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R20's routed database: every pad row identical to release 1.1's (the clk row's count of shift-clock flops and the chain table follow the netlist); same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | pads met; two SRAMs turned, by the routing reports of R17 and R18 |
-| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | 8 chains of 788 to 789 flops, one lockup latch; every chain flushes; 64 capture patterns, 0 mismatches; MBIST 0000h in 10,249 cycles and each stuck cell names its macro; 55 control outputs known after reset | own (scripts/scan_report.py, tests/scan, tests/mbist_gate, tests/reset) on R17's routed netlist | met on the routed netlist |
-| Sign-off checks run so far | pass | R20's routed database: equiv 6 of 6 (gates and buffers proved against the RTL) and slack 105 of 105 pass; clocks fails on 4 free register clock pins of 6,380 (worst 185.59 ps; R17: 2,921), electrical on two SRAM inputs that the ECO rounds repair and on the pad-load row. R17's sign-off run passed design, size, structure, placement, crossings, parasitics, corners, grid, bench, constrained, exceptions, sdc, coverage and routing | sign-off `--only clocks,slack,electrical,equiv` on R20's routed database; R17's sign-off run, not ended | open |
-| Antennas, slew | as release 1.1 | R17: antenna fails (the discarded ECO round's nets), electrical fails on the pad load and SRAM BIST input slew, clocks on the clock slew; R19: 117 antenna nets before its ECO round, which was stopped; R20: 116 | R17's sign-off run; R19 and R20 route stages | open |
+| Mutants | 85% of 30, 70% of 20 | sign-off's mutants check passes; by the locked testbench alone 24 of 30 (80.0%), which the check notes is what binds at a release; 26 of 30 (86.7%) with the extra testbench (tests/benches/frogmouth_extra_tb.sv), control 100% | sign-off mutants, R24 and CI run | check passes; 80% by the locked bench alone |
+| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,302 after cloning, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on R24's final netlist | met |
+| Flops behind a gate | (report) | 5,914 of 6,379 (92.7%): 5,386 functional, 493 MBIST, 35 TAP | own (gated-flops) | |
+| Utilization of the kept outline | 56% | 55.5% starting (release 1.1: 56.9%); 58.8% after the ECO rounds | own (check_floorplan); flow | met (outline kept) |
+| Setup, all modes, slow | 0 ns | +0.06556 ns (tap_tdo); registers +0.678 ns | sign-off slack; flow | met |
+| Hold, all modes | 0 ns | +0.047188 ns | sign-off slack | met |
+| Gate enables | 0 ns | setup +0.316 ns, hold +0.195 ns, every mode | flow, final | met |
+| Core skew, gated leaves counted | 0.6 ns | 0.522 ns slow, 0.246 ns fast | own (scripts/clock_skew.tcl) | met |
+| Clock slew at the registers | 150 ps at the typical corner | no register clock pin over, in every mode (R17: 2,921 of 6,380) | sign-off clocks | met |
+| Hold buffers | 10% of cell area | 1.69% | own (hold-buffers) | met |
+| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.55 mW (clock 12.05, sequential 3.91), 26.6% below release 1.1 | sign-off power | met (estimate: typical SRAM views) |
+| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW (clock 14.13, sequential 7.40, pads 206.71), 10.6% below release 1.1 | signoff/frogmouth_power_func.toml on R24's final database | met (estimate) |
+| IR drop at MBIST power | 1.6% | passes sign-off's ir check | sign-off ir | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R24's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | pads met; two SRAMs turned, by the routing reports of R17 and R18 |
+| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R24's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset | own (make own-checks) | met |
+| Build time | `make signoff` under 6 hours | R24: route stage done 46 min after the start, ECO rounds to the end of sign-off 56 min (its first attempt at the ECO stage stopped after 9 min) | R24's logs | met as two makes; R25 as one command was running at landing |
 
 ## Release 1.0
 
@@ -248,51 +258,33 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not finished (runs/r17_release_2_0.rst,
-  runs/r18_r20_release_2_0.rst). Three causes were found and changed in
-  the flow after R17; runs R20 and R21 stopped in their ECO rounds, and
-  run R22 of HEAD was routing at landing, so release 2.0 has no sign-off
-  verdict, views or manifest, and a `make signoff` of it from a clean
-  checkout within 6 hours is not shown.
-  - Clock slew: R17's gate clones of up to 8 registers put 2,921 register
-    clock pins over sign-off's 150 ps at the typical corner. Clones of 4
-    within 80 um (R19) kept every gated pin under it (worst 0.147 ns on
-    R19's routed wires), but drew 3.45 mW more clock power at the
-    functional workload (238.76 mW against the 237.6 mW target). R20 keeps
-    clones of 8 within 100 um and puts an sg13g2_buf_2 behind each gate
-    (worst gated pin 0.132 ns) and draws 235.64 mW at the functional
-    workload (estimate). Both leave a few free registers over: two
-    in R19 far from the free tree's level-4 buffer that drives them, and
-    four in R20, three of them behind a balancing delay cell placed 85 um
-    away; sign-off's clocks check on R20's routed database counts those 4
-    pins over and no other. R21 gave each register over 200 um from its
-    clock driver a buffer and put each delay cell at the centre of its
-    loads, and still had 4 pins over: one buffer served three far
-    registers, one of them 223 um away across the program SRAM, and one
-    delay cell three status registers 170 um apart. HEAD gives each such
-    register a buffer or a delay cell of its own (run L28 through the
-    route stage's repair on the global routes; run R22).
-  - Routing over the FIFO SRAMs: the site 1 and site 3 FIFO SRAMs faced
-    north while their control logic lay south, so each of their pin nets
-    crossed the SRAM over its pins. R17's and R18's detailed routing left
-    their last markers there (R18 stopped after 59 passes on 2), and
-    taking Metal5 and TopMetal1 off over the SRAMs overflowed (L23). Both
-    SRAMs now face south; R19's detailed routing closed in 7 passes and
-    its route stage took 48 minutes against R17's 73.
-  - ECO rounds: R19's first round started its detailed routing from 3,229
-    markers for 239 changed cells, and after 21 passes one routing worker
-    ran alone for 50 minutes, so the run was stopped. R17's round took 85
-    minutes and did not close, and R20's had 54 markers left after 21
-    passes, an hour in, and was stopped after 25. A repeat of R20's round
-    for two passes (E20d) found 277 of its 739 markers over the program
-    SRAM, 182 of them against the SRAM's supply shapes, on antenna nets
-    that gained a diode and cross that SRAM; the rest lie round the new
-    diodes. With 0.8 of Metal4 taken off over the SRAMs for the round
-    (E20e) the same two passes left 527 markers, 1 there, but on R21's
-    routed database that share stopped the round's incremental global
-    routing (GRT-0232), so it was taken back. Keeping the antenna nets'
-    old routes while their diodes connect, or keeping long nets off the
-    program SRAM in the route stage, is the next trial.
+* Release 2.0 is not signed off: R24's sign-off run ends SIGNOFF OPEN on
+  the pad-load row alone (below), as releases 1.0 and 1.1 do. R24 was
+  built by two makes in one clean clone (the flow moved from 6976a41 to
+  d9b98a7 between its route stage and its ECO rounds); run R25, `make
+  signoff` of d9b98a7 as one command, was in its ECO rounds at landing.
+  The power figures rest on the kit's typical SRAM views and are
+  estimates.
+* ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
+  - `repair_antennas` destroys the wires of each net that it gives a
+    diode, and the round routes those nets again whole. Over the program
+    SRAM that stalled R19's and R20's rounds; the rounds now take 0.8 of
+    Metal4 off over the SRAMs and end incremental global routing with
+    `-allow_congestion` (E20h, R23, R24 closed in 5 to 8 passes a round).
+  - A net that keeps its wires keeps them as they were: in trial E20g
+    detailed routing left 233 new diodes unjoined without a marker.
+  - The legalizer, with every unchanged cell locked, takes a resized cell
+    that finds no gap beside it up to 181 um away (R23: a register, whose
+    clock pin then failed sign-off's clocks check at 282.54 ps). Such
+    cells now get their old size and place back. New buffers are still
+    placed where the legalizer finds room: in R24 one slew buffer landed
+    171 um from its driver, where the next round's extraction judged it.
+  - A trial round at 4 threads stopped once with the Tcl error `invalid
+    command name "sere"` inside `detailed_route`'s post-processing; it
+    did not recur, and its cause is not known.
+  - The route stage's antenna repair now puts diodes only (1,479 in R23):
+    jumpers live in the guides alone, and R20's detailed routes broke the
+    rule on 116 nets against R23's 25 and R24's 34.
 * Mutants on the gated RTL: the locked testbench alone catches 24 of 30
   (80%, bar 85%), which is the figure that binds at a release; with the
   extra testbench 26 of 30 pass the bar. Three survivors appear masked (not
@@ -388,10 +380,14 @@ build folder in runs R12 (a clean clone of 4446b00, 10,549 s on 8 threads)
 and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
-repository are R13's. runs/routed.png is release 2.0's routed database
-(run R20, written from its DEF with flow/routed_picture.py; the site 1 and
-site 3 FIFO SRAMs, left and right in the third row from the top, now face
-south). The present `make signoff`, which adds
+repository are R13's. runs/routed.png is release 2.0's final database
+(run R24, written by `make routed-picture` on its build; the site 1 and
+site 3 FIFO SRAMs, left and right in the third row from the top, face
+south), and runs/release_2.0_manifest.txt holds the checksums of release
+2.0's views, made by `make views views-check` and `make manifest
+RELEASE=2.0 LAYOUT_RUN=R24` on R24's build after its sign-off run (the
+clone's only change then was the runs/signoff.csv that the run had
+recorded). The present `make signoff` of release 1.1, which adds
 ECO 1, completed as one command from an empty build folder in run R15 (a
 clean clone of 51eef25, `make signoff SIGNOFF_JOBS=6`, exit status 0 after
 10,272 s on a machine of the same kind, 15 cores and 48 GB): release 1.0 to
