@@ -229,7 +229,8 @@ an estimate; ``make views views-check`` passed and ``make manifest
 RELEASE=2.0 LAYOUT_RUN=R24`` wrote runs/release_2.0_manifest.txt (the
 clone's only uncommitted change was the runs/signoff.csv that the sign-off
 run had recorded, copied into this repository); ``make routed-picture``
-wrote runs/routed.png; and ``make pinout`` on its final database wrote
+wrote runs/routed.png; runs/r24_worst_paths.txt is an excerpt of its final
+timing report (the gate enables and the worst path); and ``make pinout`` on its final database wrote
 doc/pinout.rst with every pad row as in release 1.1.
 
 Run R25, ``make signoff`` of d9b98a7 as one command in a clean clone, had
