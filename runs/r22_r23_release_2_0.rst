@@ -236,3 +236,6 @@ doc/pinout.rst with every pad row as in release 1.1.
 Run R25, ``make signoff`` of d9b98a7 as one command in a clean clone, had
 closed its route stage (37 antenna nets) and was in its ECO rounds when
 this record was written.
+
+``.ci/run`` passed in a clean clone of commit 850deac with an empty HOME,
+in 375 s.
