@@ -233,9 +233,14 @@ wrote runs/routed.png; runs/r24_worst_paths.txt is an excerpt of its final
 timing report (the gate enables and the worst path); and ``make pinout`` on its final database wrote
 doc/pinout.rst with every pad row as in release 1.1.
 
-Run R25, ``make signoff`` of d9b98a7 as one command in a clean clone, had
-closed its route stage (37 antenna nets) and was in its ECO rounds when
-this record was written.
+Run R25, ``make signoff`` of d9b98a7 as one command in a clean clone with
+an empty build folder, exited with status 0 after 7,091 s (1 h 58 min),
+beside R24's last stages for part of the time. Its route stage left 37
+antenna nets and its ECO rounds none. Its sign-off run ended as R24's
+(``SIGNOFF OPEN``, 27 passed, electrical open on the pad-load row alone),
+with setup +0.065764 ns, hold +0.037803 ns and 92.57 mW at the MBIST
+workload (an estimate), and every own check passed beside it (core skew
+0.522 ns slow).
 
 ``.ci/run`` passed in a clean clone of commit 850deac with an empty HOME,
 in 375 s.

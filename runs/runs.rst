@@ -103,7 +103,8 @@ R23     ea7ad64,   sign-off    +0.066 (ext)   0.00 (ext)    +0.033     0        
         94613f9    (FAIL)      +0.066 (so)                  +0.033 so
 R24     6976a41,   sign-off    +0.066 (ext)   0.00 (ext)    +0.047     0         0      719,377      r22_r23_release_2_0.rst
         d9b98a7    (OPEN)      +0.066 (so)                  +0.047 so
-R25     d9b98a7    running                                                                           r22_r23_release_2_0.rst
+R25     d9b98a7    sign-off    +0.066 (so)    0.00 (so)     +0.038 so  0         0      n/a          r22_r23_release_2_0.rst
+                   (OPEN)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the

@@ -20,7 +20,7 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | d9b98a7 (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (run R24); both power targets met (estimates); views and manifest from run R24 |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | d9b98a7 (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 and R25); both power targets met (estimates); views and manifest from run R24 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in), and `make signoff` builds and signs off release 2.0.
@@ -61,7 +61,10 @@ Electrical is open on the one row of signoff/pending, the pad load (65
 pins in each of its 15 mode and corner items, no internal pin), as in
 releases 1.0 and 1.1, so release 2.0 is **not signed off** either. Every
 own check of `make signoff` passed beside it. Run R25, `make signoff` of
-d9b98a7 as one command in a clean clone, was running at landing. The
+d9b98a7 as one command in a clean clone with an empty build folder, exited
+with status 0 after 7,091 s (1 h 58 min) with the same verdict, setup
++0.065764 ns, hold +0.037803 ns, 92.57 mW and core skew 0.522 ns, and every
+own check passing. The
 figures below are R24's unless another source is named: "sign-off" is its
 sign-off run, "flow" its final stage's report, "own" the project's checks
 run by `make signoff` on its build.
@@ -86,7 +89,7 @@ run by `make signoff` on its build.
 | IR drop at MBIST power | 1.6% | passes sign-off's ir check | sign-off ir | met |
 | Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R24's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | pads met; two SRAMs turned, by the routing reports of R17 and R18 |
 | Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R24's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset | own (make own-checks) | met |
-| Build time | `make signoff` under 6 hours | R24: route stage done 46 min after the start, ECO rounds to the end of sign-off 56 min (its first attempt at the ECO stage stopped after 9 min) | R24's logs | met as two makes; R25 as one command was running at landing |
+| Build time | `make signoff` under 6 hours | R25: 7,091 s (1 h 58 min) as one command in a clean clone, exit status 0 | R25's log | met |
 
 ## Release 1.0
 
@@ -258,12 +261,9 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off: R24's sign-off run ends SIGNOFF OPEN on
-  the pad-load row alone (below), as releases 1.0 and 1.1 do. R24 was
-  built by two makes in one clean clone (the flow moved from 6976a41 to
-  d9b98a7 between its route stage and its ECO rounds); run R25, `make
-  signoff` of d9b98a7 as one command, was in its ECO rounds at landing.
-  The power figures rest on the kit's typical SRAM views and are
+* Release 2.0 is not signed off: the sign-off runs of R24 and R25 end
+  SIGNOFF OPEN on the pad-load row alone (below), as releases 1.0 and 1.1
+  do. The power figures rest on the kit's typical SRAM views and are
   estimates.
 * ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
   - `repair_antennas` destroys the wires of each net that it gives a
