@@ -153,18 +153,18 @@ gds:   $(FLOW_BUILD)/final.gds
 # Stamps
 # ==============================================================================
 
-$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/$(CTS_INPUT).stamp flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/net_order.tcl \
                          $(TIMING_SCRIPTS) $(MODE_SDCS) FORCE
 	$(call content_stamp,$(CTS_INPUT) $(TIMING_SDC) $(TIMING_MODES) $(RC_CORNER_SCALES) \
 	  $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(CTS_GATE_GROUP) $(CTS_GATE_SPAN) $(CTS_GATE_BUFFER))
 
-$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/routing.tcl flow/hold_cells.tcl flow/clock_balance.tcl \
+$(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/net_order.tcl flow/routing.tcl flow/hold_cells.tcl flow/clock_balance.tcl \
                            flow/extract.tcl flow/timing.tcl FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_REGION_ADJUSTMENTS) \
 	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SETUP_GATE) \
 	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
-$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/hold_cells.tcl flow/electrical.tcl \
+$(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/net_order.tcl flow/hold_cells.tcl flow/electrical.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
 	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \

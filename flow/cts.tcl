@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/net_order.tcl
 open_stage $::env(CTS_INPUT)
 
 set block [ord::get_db_block]
@@ -227,42 +228,9 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 
-# The builder's clusters are the same from run to run, but the order in
-# which it connects a cluster's sinks is not: two builds of one commit (runs
-# R26 and R27) had identical databases up to the tree and differed only in
-# the pin order of one leaf net, and from there every routed database and
-# the GDS differed. The router takes a net's pins in that order, so each
-# clock net's pins are put in the order of their instance and pin names.
-# A connection goes to the head of the net's list, so the pins are joined
-# in reverse.
-proc sort_net_pins {net} {
-  set keyed {}
-  foreach iterm [$net getITerms] {
-    lappend keyed [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
-  }
-  set sorted [lsort -index 0 $keyed]
-  if {[lmap k $sorted {lindex $k 1}] eq [$net getITerms]} {
-    return 0
-  }
-  foreach k $sorted {
-    [lindex $k 1] disconnect
-  }
-  foreach k [lreverse $sorted] {
-    [lindex $k 1] connect $net
-  }
-  if {[lmap k $sorted {lindex $k 1}] ne [$net getITerms]} {
-    error "the pins of [$net getName] did not take their sorted order"
-  }
-  return 1
-}
-
-set sorted_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr sorted_nets [sort_net_pins $net]
-  }
-}
-puts "clock nets whose pins were put in name order: $sorted_nets"
+# The builder connects a cluster's sinks in an order that changes from run
+# to run (flow/net_order.tcl).
+sort_unrouted_net_pins cts
 
 [$inverter findITerm A] connect $tck_net
 
@@ -770,5 +738,6 @@ dict for {sram iterms} $sram_pins {
   }
 }
 
+sort_unrouted_net_pins cts
 stage_report cts_tree
 save_stage cts_tree

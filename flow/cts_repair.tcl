@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
+source $::env(FLOW_DIR)/net_order.tcl
 
 set ::clock_tree_built 1
 open_scenes cts_tree
@@ -54,4 +55,5 @@ foreach {check slack} $window {
   }
 }
 
+sort_unrouted_net_pins cts_repair
 save_stage cts

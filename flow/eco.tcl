@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 source $::env(FLOW_DIR)/routing.tcl
+source $::env(FLOW_DIR)/net_order.tcl
 
 # Each round runs in a session of its own on a saved database and the SPEFs
 # extracted from it, since extraction in the session would drop the router's
@@ -120,6 +121,7 @@ dict for {name master} $before {
 }
 puts "eco: round $round, $removed cells removed"
 if {![llength $changed] && $removed == 0} {
+  sort_unrouted_net_pins eco
   global_route -end_incremental
   puts "eco: round $round changes nothing"
   file copy -force $::env(FLOW_BUILD)/$input.odb $::env(FLOW_BUILD)/$output.odb
@@ -319,6 +321,7 @@ dict for {name net} $nets {
 # The routed nets over the SRAMs stay as they are, and may overflow the
 # round's share there (ECO_SRAM_ADJUSTMENTS); the nets routed again go
 # round them.
+sort_unrouted_net_pins eco
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${output}_congestion.rpt
 
 set_thread_count $::env(NUM_CORES)
@@ -332,6 +335,7 @@ proc route_violations {report} {
   return $violations
 }
 file delete -force $reports/${output}_drc.rpt
+sort_unrouted_net_pins eco
 detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 set violations [route_violations $reports/${output}_drc.rpt]
 
@@ -353,6 +357,7 @@ for {set pass 1} {$violations == 0 && $pass <= $::env(ECO_ANTENNA_PASSES)} {incr
   check_placement -verbose
   global_connect
   file delete -force $reports/${output}_drc.rpt
+  sort_unrouted_net_pins eco
   detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
   set violations [route_violations $reports/${output}_drc.rpt]
   if {$violations > 0} {

@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/net_order.tcl
 
 set ::clock_tree_built 1
 open_scenes cts
@@ -117,6 +118,7 @@ proc marker_count {file} {
 set_thread_count 2
 file delete -force $reports/route_congestion.rpt $reports/route_congestion_repair.rpt \
   $reports/route_drc.rpt
+sort_unrouted_net_pins route
 global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $reports/route_congestion.rpt
 
@@ -142,6 +144,7 @@ for {set round 0} {$round < 2} {incr round} {
   global_route -start_incremental
   set changed [balance_round $round 0.1 clkdly_route 0]
   detailed_placement
+  sort_unrouted_net_pins route
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   if {$changed == 0} {
@@ -164,6 +167,7 @@ puts [format "route: %d gates raised, %d delay cells added, %d removed, clk late
 global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 detailed_placement
+sort_unrouted_net_pins route
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 foreach pass {setup hold setup} {
@@ -175,6 +179,7 @@ foreach pass {setup hold setup} {
     repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 10
   }
   detailed_placement
+  sort_unrouted_net_pins route
   global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 }
 
@@ -187,6 +192,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 insert_hold_cells route
 detailed_placement
+sort_unrouted_net_pins route
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 # Core clock drivers whose nets run round an SRAM on the global routes are
@@ -199,6 +205,7 @@ global_route -start_incremental
 set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
 puts "route: $clock_buffers clock buffers made stronger"
 detailed_placement
+sort_unrouted_net_pins route
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
@@ -244,6 +251,7 @@ set_thread_count $::env(NUM_CORES)
 # Detailed routing
 # ==============================================================================
 
+sort_unrouted_net_pins route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 10 -verbose 1
 puts "route: [check_antennas -report_file $reports/route_antennas.txt] nets break antenna rules"
 

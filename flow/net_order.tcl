@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# net_order.tcl  Pins of unrouted nets in the order of their names
+# ------------------------------------------------------------------------------
+
+# The order of a net's pins in the database is the order in which they were
+# connected, and some steps connect in an order that changes from run to
+# run: two builds of one commit (runs R26 and R27) had identical databases
+# up to the clock tree, then differed in the pin order of one leaf net, and
+# from there every routed database and the GDS differed. Delay cells that
+# the tree balancing put in and took out again reconnected that leaf's
+# registers in a new order in each of two more runs. The routers take a
+# net's pins in that order, so before each routing every net without wires
+# has its pins put in the order of their instance and pin names. A
+# connection goes to the head of the net's list, so the pins are joined in
+# reverse. Routed nets and supply nets are left as they are.
+
+proc sort_net_pins {net} {
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    lappend keyed [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+  }
+  set sorted [lmap k [lsort -index 0 $keyed] {lindex $k 1}]
+  if {$sorted eq [$net getITerms]} {
+    return 0
+  }
+  foreach iterm $sorted {
+    $iterm disconnect
+  }
+  foreach iterm [lreverse $sorted] {
+    $iterm connect $net
+  }
+  if {$sorted ne [$net getITerms]} {
+    error "the pins of [$net getName] did not take their sorted order"
+  }
+  return 1
+}
+
+proc sort_unrouted_net_pins {stage} {
+  set sorted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    incr sorted [sort_net_pins $net]
+  }
+  puts "$stage: $sorted unrouted nets had their pins put in name order"
+  return $sorted
+}
