@@ -167,7 +167,16 @@ proc balance_round {round tolerance prefix {raise 1}} {
     }
   }
 
-  foreach delay [lsort -unique $removals] {
+  # The removals are taken in the order of their names. A list of handles
+  # sorts by address, which changes from run to run, and the order of the
+  # removals sets the order of the registers' pins on their leaf net and of
+  # the database's free slots, which the next new cells take.
+  set by_name [dict create]
+  foreach delay $removals {
+    dict set by_name [$delay getName] $delay
+  }
+  foreach name [lsort [dict keys $by_name]] {
+    set delay [dict get $by_name $name]
     set input  [[$delay findITerm A] getNet]
     set output [[$delay findITerm X] getNet]
     foreach iterm [$output getITerms] {

@@ -3,16 +3,17 @@
 # ------------------------------------------------------------------------------
 
 # The order of a net's pins in the database is the order in which they were
-# connected, and some steps connect in an order that changes from run to
-# run: two builds of one commit (runs R26 and R27) had identical databases
-# up to the clock tree, then differed in the pin order of one leaf net, and
-# from there every routed database and the GDS differed. Delay cells that
-# the tree balancing put in and took out again reconnected that leaf's
-# registers in a new order in each of two more runs. The routers take a
-# net's pins in that order, so before each routing every net without wires
-# has its pins put in the order of their instance and pin names. A
-# connection goes to the head of the net's list, so the pins are joined in
-# reverse. Routed nets and supply nets are left as they are.
+# connected, and the routers take a net's pins in that order. Two builds of
+# one commit (runs R26 and R27) had identical databases up to the clock tree,
+# then differed in the pin order of one leaf net, and from there every
+# routed database and the GDS differed. The cause was the tree balancing,
+# which took out its delay cells in the order of their handles' addresses
+# (flow/clock_balance.tcl now takes them by name). Any other step that
+# connects in an order of its own is covered here: before each routing, and
+# after the tree, every net without wires has its pins put in the order of
+# their instance and pin names. A connection goes to the head of the net's
+# list, so the pins are joined in reverse. Routed nets and supply nets are
+# left as they are.
 
 proc sort_net_pins {net} {
   set keyed {}
