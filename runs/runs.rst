@@ -105,6 +105,16 @@ R24     6976a41,   sign-off    +0.066 (ext)   0.00 (ext)    +0.047     0        
         d9b98a7    (OPEN)      +0.066 (so)                  +0.047 so
 R25     d9b98a7    sign-off    +0.066 (so)    0.00 (so)     +0.038 so  0         0      n/a          r22_r23_release_2_0.rst
                    (OPEN)
+R26     008604e    sign-off    +0.066 (so)    0.00 (so)     +0.046 so  0         0      n/a          r26_r28_reproducible_gds.rst
+                   (OPEN)
+R27     008604e    sign-off    +0.066 (so)    0.00 (so)     +0.041 so  0         0      n/a          r26_r28_reproducible_gds.rst
+                   (OPEN)
+D1      008604e    CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
+D2      6c80564    CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
+D3      6c80564+   CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
+D4      f290fba    CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
+D5      8af186b    GDS         +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
+R28     8af186b    GDS         +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -129,6 +139,11 @@ committed. E20f and E20g ran on ea7ad64 with an ECO round of their own
 committed; E20g's routing closed but left its diodes unjoined. R23 ran on
 ea7ad64 up to its route stage and on 94613f9 from its ECO stage, and R24 on
 6976a41 up to its first ECO round and on d9b98a7 from the ECO stage.
+D runs repeat the stages from the clock tree on in clones whose build
+folder held R26's databases up to scan stitching (r26_r28_reproducible_gds.rst);
+"x2" marks two runs side by side, and D3 ran with a print of one net's pin
+order after each section of the tree stage. D5 and R28 wrote one GDS; R28's
+figures here are its final stage's, and its sign-off run is in its record.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

@@ -20,7 +20,7 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | d9b98a7 (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 and R25); both power targets met (estimates); views and manifest from run R24 |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | 8af186b (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 to R27, on d9b98a7's flow); both power targets met (estimates); views and manifest from run R24; the GDS of 8af186b is reproducible (runs R28 and D5) |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in), and `make signoff` builds and signs off release 2.0.
@@ -45,10 +45,10 @@ and site 3 FIFO SRAMs face south, toward their control logic. doc/power.rst
 gives the plan, the power breakdown of release 1.1 and the gates, and
 doc/design_review.rst (section 4) its review.
 
-Runs L20 to L28, E20d to E20h and R17 to R25 led to the present flow
+Runs L20 to L28, E20d to E20h, D1 to D5 and R17 to R28 led to the present flow
 (runs/l20_first_gated_layout.rst, runs/l21_gate_clones.rst,
 runs/r17_release_2_0.rst, runs/r18_r20_release_2_0.rst,
-runs/r22_r23_release_2_0.rst). Run R24 is `make signoff` in a clean clone
+runs/r22_r23_release_2_0.rst, runs/r26_r28_reproducible_gds.rst). Run R24 is `make signoff` in a clean clone
 with an empty build folder: commit 6976a41 up to its route stage, and
 d9b98a7 from its ECO stage on, after its second ECO round had stopped on
 an error of the round's own script (d9b98a7 changes only the ECO rounds,
@@ -64,7 +64,24 @@ own check of `make signoff` passed beside it. Run R25, `make signoff` of
 d9b98a7 as one command in a clean clone with an empty build folder, exited
 with status 0 after 7,091 s (1 h 58 min) with the same verdict, setup
 +0.065764 ns, hold +0.037803 ns, 92.57 mW and core skew 0.522 ns, and every
-own check passing. The
+own check passing.
+
+Runs R26 and R27, `make signoff` of 008604e (d9b98a7's flow) twice, each
+ended with the same verdict and every own check passing (setup +0.065764
+and +0.066407 ns, hold +0.046191 and +0.040791 ns, 92.56 and 92.57 mW), but
+their GDS files differed: from the clock tree on, the order of one leaf
+net's pins changed from run to run, because the tree balancing took its
+delay cells out in the order of their handles' addresses, and every routed
+database followed. Commit 8af186b takes them out by name, and every
+unrouted net's pins are put in name order after the tree and before each
+routing (flow/net_order.tcl). Run R28, `make signoff` of 8af186b, and run
+D5, the same stages from the stitched database in another clone beside it,
+then wrote byte-identical databases at every stage from the tree to the
+final one, and one GDS (sha256 349dfc29609440819083bdd5d11e58499063a2ae80a0179fd3d67fb2deae9fa8);
+runs/r26_r28_reproducible_gds.rst has the record. R28's final stage read
+setup +0.074 ns, hold +0.030 ns, gate enables +0.271 / +0.207 ns, no
+internal slew or capacitance miss, 58.8% utilization and 1.63% hold
+buffers. The
 figures below are R24's unless another source is named: "sign-off" is its
 sign-off run, "flow" its final stage's report, "own" the project's checks
 run by `make signoff` on its build.
@@ -89,7 +106,8 @@ run by `make signoff` on its build.
 | IR drop at MBIST power | 1.6% | passes sign-off's ir check | sign-off ir | met |
 | Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R24's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | pads met; two SRAMs turned, by the routing reports of R17 and R18 |
 | Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R24's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset | own (make own-checks) | met |
-| Build time | `make signoff` under 6 hours | R25: 7,091 s (1 h 58 min) as one command in a clean clone, exit status 0 | R25's log | met |
+| Build time | `make signoff` under 6 hours | R25: 7,091 s (1 h 58 min) as one command in a clean clone, exit status 0; R26 and R27, side by side: 8,844 and 9,058 s | R25's to R27's logs | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R26 and R27 (d9b98a7's flow): two different GDS files; R28 and D5 (8af186b): one sha256, 349dfc29..., and identical databases at every stage | runs/r26_r28_reproducible_gds.rst | met from 8af186b |
 
 ## Release 1.0
 
@@ -261,9 +279,11 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off: the sign-off runs of R24 and R25 end
+* Release 2.0 is not signed off: the sign-off runs of R24 to R27 end
   SIGNOFF OPEN on the pad-load row alone (below), as releases 1.0 and 1.1
-  do. The power figures rest on the kit's typical SRAM views and are
+  do. R24 to R27 ran d9b98a7's flow; HEAD's flow is 8af186b, whose one
+  change is the order of nets' pins and of the balancing's removals, and
+  its run R28 is recorded in runs/r26_r28_reproducible_gds.rst. The power figures rest on the kit's typical SRAM views and are
   estimates.
 * ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
   - `repair_antennas` destroys the wires of each net that it gives a
@@ -400,8 +420,11 @@ same final netlist (sha256 beff93a177b8e576). The GDS and
 the SPEFs of releases 1.0 and 1.1 record the time they were written, so
 their checksums differ between two builds of the same layout; those of the
 netlists, the LEF, the Liberty views and the SDCs do not. From release 2.0
-the GDS is written without timestamps (flow/fill.py): two fills of one input
-gave one sha256.
+the GDS is written without timestamps (flow/fill.py), and from 8af186b the
+routers get every net's pins in name order, so two builds of one commit
+give one GDS (runs R28 and D5, runs/r26_r28_reproducible_gds.rst). Builds
+of earlier commits of release 2.0 (R24 to R27) each gave a layout of its
+own.
 
 The test command is `make ci`. `build/` holds every result and is not
 committed; each stage is redone only when the content of its inputs changes.
