@@ -111,3 +111,22 @@ R24 to R27 were each a different layout of the same netlist, signed off
 with the same verdict. The sort before each routing costs a few seconds;
 the first, after the tree, reorders 31,679 nets, and later ones reorder
 the nets that a step has changed (1,136 before the first global route).
+
+4. R28's sign-off run and own checks
+====================================
+
+R28 ended after 9,319 s with make's exit status 2. Its sign-off run ended
+``SIGNOFF OPEN frogmouth (not signed off): 27 passed; open: electrical``
+(electrical on the pad-load row alone; setup +0.07385 ns, hold +0.030241
+ns, 92.29 mW at the MBIST workload, an estimate). Of the own checks, the
+gated flops, hold buffers (1.63%) and the others passed, but the core
+clock skew check failed: slow spread 0.771 ns over 0.600, from
+u_core.u_site3.u_cam.read_entry[12] at 2.597 ns to
+u_core.u_site3.u_fifo_control.head_entry[20] at 3.367 ns, with
+u_core.u_crossbar.u_stage3/site_op[27] at 3.304 ns next. Its ECO rounds
+moved new cells up to 176.6 um (eco_electrical_1_110104, round 1) and
+185.6 um (hold10112, round 2) from where they were put. The late
+registers' clock paths were not yet read when this was recorded, so the
+cause is not known; R23 failed the same check at 0.770 ns on a register
+that a resize had moved 181 um. So HEAD's flow gives one layout on every
+build, and that layout fails the project's own skew check.

@@ -114,7 +114,7 @@ D2      6c80564    CTS (x2)    n/a            n/a           n/a        n/a      
 D3      6c80564+   CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
 D4      f290fba    CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
 D5      8af186b    GDS         +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
-R28     8af186b    GDS         +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
+R28     8af186b    sign-off    +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -143,7 +143,8 @@ D runs repeat the stages from the clock tree on in clones whose build
 folder held R26's databases up to scan stitching (r26_r28_reproducible_gds.rst);
 "x2" marks two runs side by side, and D3 ran with a print of one net's pin
 order after each section of the tree stage. D5 and R28 wrote one GDS; R28's
-figures here are its final stage's, and its sign-off run is in its record.
+figures here are its final stage's; its sign-off run ended OPEN on the pad
+load, and its own core skew check failed (0.771 ns).
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

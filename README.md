@@ -20,7 +20,7 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | 8af186b (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 to R27, on d9b98a7's flow); both power targets met (estimates); views and manifest from run R24; the GDS of 8af186b is reproducible (runs R28 and D5) |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | 8af186b (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 to R27, on d9b98a7's flow); both power targets met (estimates); views and manifest from run R24; the GDS of 8af186b is reproducible (runs R28 and D5), but R28 fails the own core skew check (0.771 ns over 0.6) and its `make signoff` exits 2 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in), and `make signoff` builds and signs off release 2.0.
@@ -81,7 +81,11 @@ final one, and one GDS (sha256 349dfc29609440819083bdd5d11e58499063a2ae80a0179fd
 runs/r26_r28_reproducible_gds.rst has the record. R28's final stage read
 setup +0.074 ns, hold +0.030 ns, gate enables +0.271 / +0.207 ns, no
 internal slew or capacitance miss, 58.8% utilization and 1.63% hold
-buffers. The
+buffers. R28's sign-off run ended SIGNOFF OPEN on the pad-load row alone
+(setup +0.07385 ns, hold +0.030241 ns, 92.29 mW), but the own core skew
+check failed (slow spread 0.771 ns over 0.600, two registers at 3.30 and
+3.37 ns), so its `make signoff` exited with status 2; the cause is not yet
+known. The
 figures below are R24's unless another source is named: "sign-off" is its
 sign-off run, "flow" its final stage's report, "own" the project's checks
 run by `make signoff` on its build.
@@ -283,7 +287,10 @@ Open:
   SIGNOFF OPEN on the pad-load row alone (below), as releases 1.0 and 1.1
   do. R24 to R27 ran d9b98a7's flow; HEAD's flow is 8af186b, whose one
   change is the order of nets' pins and of the balancing's removals, and
-  its run R28 is recorded in runs/r26_r28_reproducible_gds.rst. The power figures rest on the kit's typical SRAM views and are
+  its run R28 is recorded in runs/r26_r28_reproducible_gds.rst. R28's
+  layout fails the own core skew check (0.771 ns over 0.600), so
+  `make signoff` at HEAD exits 2 on that layout, which every build of
+  HEAD now reproduces; the late registers' clock paths have not been read. The power figures rest on the kit's typical SRAM views and are
   estimates.
 * ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
   - `repair_antennas` destroys the wires of each net that it gives a
