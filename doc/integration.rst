@@ -162,9 +162,9 @@ Function    Reset as in 2.2 with ``tap_trst_n`` held low and ``scan_en`` low.
 JTAG        Release ``tap_trst_n`` as in 2.4 and read IDCODE. Function goes on
             unchanged.
 MBIST       Reset as in 2.2 and release ``tap_trst_n`` as in 2.4. With the
-            sequencer halted, every FIFO empty and the test-mode bit clear,
-            load MBIST and scan the register with bit 0 low, then with bit 0
-            high (section 4).
+            sequencer halted, every STATUS.EMPTY bit set and the test-mode
+            bit clear, load MBIST and scan the register with bit 0 low, then
+            with bit 0 high (section 4).
 Scan        ``rst_n`` high and ``tap_trst_n`` released as in 2.4. Load
             TEST_MODE, scan the register with bit 0 high, and hold the TAP in
             Run-Test/Idle. Set ``spi_cs_n`` low and ``scan_en`` high
@@ -182,7 +182,7 @@ One controller runs March C- on all 13 SRAMs at once. A run is started and
 read as follows.
 
 1. Check over SPI that STATUS shows RUNNING 0 and EMPTY Fh, since a request
-   is refused while the sequencer runs or a FIFO holds entries.
+   is refused while the sequencer runs or any STATUS.EMPTY bit is clear.
 2. Load the MBIST instruction and scan the register with bit 0 low.
 3. Scan it again with bit 0 high. The run starts at that Update-DR.
 4. Poll with scans that shift bit 0 high, until done reads 1.

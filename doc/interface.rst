@@ -176,7 +176,7 @@ Bits     Field        Meaning
 3.2 Opcodes
 -----------
 
-The table below lists the opcodes. Set-block and set-page take no bus cycle.
+The table below lists the opcodes.
 
 ======  ========  ================================================================
 Code    Name      Action at the site
@@ -190,6 +190,11 @@ Code    Name      Action at the site
 6       SETPAGE   field is the page (reseeds the scrambler), or the seed
 7       DELAY     field bus cycles of idle, counted at the site port
 ======  ========  ================================================================
+
+Set-block and set-page take no bus cycle of their own. A site executes one a
+core cycle, so a run of n of them costs n/2 idle bus cycles before the next
+operation, rounded down (none for one, one for two or three). After a WAIT or
+DELAY the figure is rounded up.
 
 3.3 Scrambler and data bytes
 ----------------------------
@@ -253,6 +258,13 @@ judged, including any re-read. At most one codeword awaits judgment while the
 next is issued: a site that reaches a second codeword end first waits.
 Discarded operations of a skipped block do not wait.
 
+Let N be the bus cycle of a codeword's last strobe. The site issues the first
+command of a re-read, or an operation other than DIN that waited for the
+judgment, in bus cycle N+6. A re-read also waits for the bytes of the next
+codeword that were issued after N, and then starts in the fifth bus cycle after
+the last of them (N+10 at most). A rewind starts in the sixth bus cycle after
+the last strobe of the re-read.
+
 The codeword index is the number of codewords judged since the last set-page,
 modulo 32. The error count saturates at 16,383. Failing bytes of re-reads are
 inserted into the CAM as well. DIN operations after the last cw_end of a page
@@ -266,7 +278,8 @@ the first bus cycle i (counted from 0, i at least TWB) whose ``siteK_rb_n``,
 sampled at the edge that starts it, is high. A WAIT therefore lasts at least
 TWB+1 bus cycles. If it has not ended after TIMEOUT bus cycles (0 acts as 1),
 the site logs a TIMEOUT record and discards every operation up to the next
-set-block operation, so that a dead die never holds the chip. A DELAY operation idles the port for its field's count of bus
+set-block operation, as in a skipped block (3.4), so that a dead die never
+holds the chip. A DELAY operation idles the port for its field's count of bus
 cycles (0 takes none).
 
 3.7 Failing-column CAM
@@ -274,9 +287,10 @@ cycles (0 takes none).
 
 Each site has a CAM of CAM_DEPTH entries (16 in this design) that holds the
 distinct columns of failing bytes. A search covers every entry in one cycle,
-and an insert follows in the next. An insert into a full CAM is dropped and
-sets the sticky overflow flag. Entries and the overflow flag accumulate until a
-CAM_CLEAR command or a core reset. The host reads the entries at MEM_CAM_BASE.
+and an insert follows in the next. Entries fill from entry 0 in the order of
+insertion. An insert into a full CAM is dropped and sets the sticky overflow
+flag. Entries and the overflow flag accumulate until a CAM_CLEAR command or a
+core reset. The host reads the entries at MEM_CAM_BASE.
 
 3.8 Catch-up FIFO and stall
 ---------------------------
@@ -294,9 +308,11 @@ sequencer and the broadcast register hold their operation and no site input
 stage takes one. An operation is never lost or executed twice. The 16 entries
 above the high watermark cover the operations already on their way, and a
 level never exceeds 245. The level register trails the FIFO occupancy by one
-cycle and the stall register trails the level by one more. Bytes of the next
-codeword that return during a re-read are not counted, and the rewind reads
-them again.
+cycle and the stall register trails the level by one more.
+
+Bytes of the next codeword that return before the judgment are compared and
+their failing columns inserted. Those that return during the re-read are
+neither counted nor inserted, and the rewind reads them again.
 
 4. Resets
 =========
@@ -315,7 +331,8 @@ rst_n low             Asserts the core reset at once: the sequencer stops, every
                       ``siteK_ce_n`` high and DQ not driven. Resets the SPI logic at
                       once. Memory contents are kept. Release: see 2.1; the core
                       reset ends two cycles after the release is sampled.
-spi_cs_n high         Ends the SPI frame. An incomplete frame has no effect.
+spi_cs_n high         Ends the SPI frame. A write frame ended before edge 56 has no
+                      effect, and a read frame ended after edge 24 is still made (5.1).
 tap_trst_n low, or    Resets the TAP to Test-Logic-Reset with IDCODE selected, and
 Test-Logic-Reset      clears the test-mode bit and the MBIST request. The core is not
                       affected, and an MBIST run in progress continues.
@@ -324,8 +341,9 @@ Test-Logic-Reset      clears the test-mode bit and the MBIST request. The core i
 No port accepts a transfer while the logic behind it is in reset. A reset
 that comes after the first SCK edge of a frame discards the rest of that frame,
 and no further edge is taken until ``spi_cs_n`` has been high. A frame whose
-first SCK edge follows the end of the reset is accepted. An MBIST request made
-while the core is in reset is ignored.
+first SCK edge follows the end of the reset is accepted. An MBIST request whose
+Update-DR edge comes before E3 (2.1) is ignored, like one made while the core
+is in reset.
 
 5. SPI
 ======
@@ -335,8 +353,9 @@ while the core is in reset is ignored.
 
 SPI is mode 0 with the most significant bit first. MOSI is sampled on the rising
 SCK edge. MISO is launched on a rising SCK edge and sampled by the host on the
-next rising edge. The table below gives the two frames, by rising SCK edge
-counted from 1 after ``spi_cs_n`` falls.
+next rising edge. ``spi_cs_n`` stays high for at least 40 ns between frames.
+The table below gives the two frames, by rising SCK edge counted from 1 after
+``spi_cs_n`` falls.
 
 =======  ===============  ================================================
 Frame    Edges            Content
@@ -351,11 +370,12 @@ read     1 to 8           command 03h
 =======  ===============  ================================================
 
 A write takes effect after edge 56, once ``spi_cs_n`` has risen or not. Extra
-edges are ignored. A frame with another command, or ended before its last edge,
-has no effect. MISO is driven only while ``spi_cs_n`` is low. SCK must keep
-running through the dummy byte, which gives the core time to read the register.
-With ``clk`` at 100 MHz and SCK at up to 25 MHz, every read is answered in
-time.
+edges are ignored. A frame with another command, or a write frame ended before
+edge 56, has no effect. A read is made at edge 24, so a read frame ended after
+edge 24 still sets REFUSED where 5.4 refuses it. MISO is driven only while
+``spi_cs_n`` is low. SCK must keep running through the dummy byte, which gives
+the core time to read the register. With ``clk`` at 100 MHz and SCK at up to
+25 MHz, every read is answered in time.
 
 5.2 Registers
 -------------
@@ -370,7 +390,8 @@ Address            Name               Type   Fields
 =================  =================  =====  ============================================
 0000h              CHIP_ID            RO     4652_4F47h
 0001h              CONTROL            WO     0 START, 1 HALT, 2 LOG_CLEAR, 3 CAM_CLEAR,
-                                             4 STATUS_CLEAR (each acts when written 1)
+                                             4 STATUS_CLEAR (each acts when written 1),
+                                             reads 0
 0002h              STATUS             RO     see 5.3
 0003h              START_PC           RW     [8:0] first instruction, reset 0
 0004h              ECC_THRESHOLD      RW     [13:0] failing bits allowed a codeword, reset 8
@@ -386,9 +407,12 @@ Address            Name               Type   Fields
 0010h+K            PIN_MAPK           RW     [23:0] pin map of site K, reset FAC688h
 0018h+K            LOG_COUNTK         RO     [9:0] records held, 16 full, 17 lost
 001Ch+K            SITE_STATUSK       RO     [15:0] codewords judged (clean ones too),
-                                             [31:16] CW records written, both cleared
-                                             by START and wrapping at 16 bits
-1000h+2i           PROGRAM low        RW     instruction i, bits 31:0
+                                             [31:16] CW records made, dropped ones
+                                             included, both cleared by START and
+                                             wrapping at 16 bits
+1000h+2i           PROGRAM low        RW     instruction i, bits 31:0; a read returns
+                                             the memory, not a low half that waits
+                                             for its commit
 1001h+2i           PROGRAM high       RW     instruction i, bits 63:32; a write commits
                                              the instruction with the last low half written
 2000h+400h*K+i     SKIP_MAPK          RW     word i of site K's skip map
@@ -412,7 +436,8 @@ Bits    Name        Meaning
 4       IRQ         the irq output
 5       MBIST       an MBIST run is in progress, or has run since the core reset
 11:8    SKIPPING    per site: skipping the current block
-15:12   REREAD      per site: in the re-read branch
+15:12   REREAD      per site: in the re-read branch, from the judgment to the end
+                    of the rewind
 19:16   EMPTY       per site: catch-up FIFO empty and no operation in progress
 23:20   CAM_OVF     per site: CAM overflow flag
 27:24   LOG_FULL    per site: logger full
@@ -432,8 +457,12 @@ to 000Ah or 0010h to 0013h while RUNNING or      PROGRAM or SKIP_MAP in that sta
 MBIST is set                                     and sets REFUSED.
 Write to IRQ_ENABLE while RUNNING or MBIST is    Takes effect, REFUSED unchanged.
 set
+Write to 0004h to 0009h or 0010h to 0013h while  Applies to what the site issues and receives
+RUNNING is 0 and a site still drains             from the next cycle on.
 START while RUNNING or MBIST is set              Refused, REFUSED set. Other CONTROL bits of
-                                                 the same write still act.
+                                                 the same write still act. A STATUS_CLEAR in
+                                                 the same write acts first, so REFUSED is set
+                                                 after the write.
 LOG read while MBIST is set                      Refused: returns 0, REFUSED set. A LOG read
                                                  while RUNNING is allowed.
 LOG read of an index at or past LOG_COUNT        Returns 0.
@@ -450,13 +479,15 @@ CAM_CLEAR against an insert                      The clear wins.
 HALT against a running sequencer                 The operation at the sequencer output is
                                                  still broadcast, after the stall if it is
                                                  high; nothing after it is. The sites finish
-                                                 what they hold.
+                                                 what they hold. RUNNING falls, and DONE
+                                                 rises, once that operation has been
+                                                 broadcast.
 HALT while idle                                  Ignored. START and HALT in one write while
                                                  idle: START wins.
 Stall against a valid operation                  The operation is held in the broadcast
                                                  register and taken once stall falls.
-MBIST request while RUNNING, or a FIFO not       Refused: the MBIST refused bit is set and no
-empty                                            run starts.
+MBIST request while the sequencer runs or any    Refused: the MBIST refused bit is set and no
+STATUS.EMPTY bit is clear                        run starts.
 MBIST request during a run                       Ignored.
 rst_n during an MBIST run                        The run stops and does not restart. The
                                                  memories hold March data.
@@ -561,7 +592,9 @@ a zero count is set back to its reload value and execution goes on. A SETGEN
 that ends a loop on the counter it writes tests the value just written. HALT
 stops the sequencer and sets DONE. While the stall is high, the sequencer
 holds. Generators and counters are cleared by the core reset only and keep
-their values across START and HALT, so a program must load them.
+their values across START and HALT, so a program must load them. START
+leaves each site as the last run left it (skipping, ``siteK_ce_n``, block,
+page, seed and scrambler), so a program begins with a set-block.
 
 The sequencer emits one operation a cycle through sequential instructions and
 through loops whose instructions emit two or more operations. A single-operation
@@ -589,7 +622,7 @@ TDO changes on the falling TCK edge and is driven only in Shift-IR and Shift-DR.
 
 The MBIST data register captures {cycles[15:0], fail[12:0], refused, done,
 running}, bit 0 being running. A run starts when bit 0 of the shifted value
-goes from 0 to 1 at Update-DR while the core is out of reset. Every MBIST
+goes from 0 to 1 at Update-DR after E3 (2.1). Every MBIST
 data-register scan updates the request, so a status read must shift back the
 value last written. Fail bits are ordered program memory (0), skip maps 0 to 3
 (1 to 4), FIFOs 0 to 3 (5 to 8) and loggers 0 to 3 (9 to 12). An accepted
@@ -615,10 +648,11 @@ the limit of 20,000. The first SRAM access comes four cycles after running
 rises, and from then on every one of the 13 SRAMs is accessed in every cycle
 for 512 cycles.
 
-A request is refused while the sequencer runs or a FIFO is not empty. During a
-run and after it, until the core is reset, START and every memory access over
-SPI are refused. A run leaves March data in every memory, so the host must reset
-the core and reload the program and skip maps before testing resumes.
+A request is refused while the sequencer runs or any STATUS.EMPTY bit is
+clear. During a run and after it, until the core is reset, START and every
+memory access over SPI are refused. A run leaves March data in every memory, so
+the host must reset the core and reload the program and skip maps before
+testing resumes.
 
 9. Log records
 ==============
@@ -633,7 +667,9 @@ Bits     Field           Meaning
 61:59    type            1 CW_FAIL, 2 CW_RECOVERED, 3 TIMEOUT
 58:46    block           current block
 45:30    page            current page
-29:25    codeword        codeword index since the last set-page
+29:25    codeword        the codeword's own index, the number of codewords
+                         judged before it since the last set-page (0 for the
+                         first), modulo 32
 24:11    errors          error count of the codeword's first read
 10:7     retries         re-reads made
 6        cam_overflow    the CAM overflow flag when the record was written

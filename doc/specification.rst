@@ -60,7 +60,9 @@ to one bus operation a core cycle. An operation passes the broadcast register
 at the die centre and one input stage per site, each placed beside its site.
 A site consumes at most one bus operation per bus cycle of two core cycles, so
 the broadcast runs ahead of the sites and the catch-up FIFOs absorb the
-difference. Set-block and set-page operations take no bus cycle.
+difference. Set-block and set-page operations take no bus cycle of their own,
+but a run of them can cost idle bus cycles (interface specification, section
+3.2).
 
 2.2 Cycle budget to the site port
 ---------------------------------
@@ -90,13 +92,14 @@ reads an entry in the cycle in which it is written.
 
 A returned byte is sampled two bus cycles after its strobe, so the count of a
 codeword is final about three bus cycles after its last strobe, while the first
-bytes of the next codeword are already out. The site keeps, for the codeword
-awaiting judgment and the one after it, the FIFO position, first column,
-scrambler state, byte and flags at its start. A codeword over threshold is
-re-read by a local branch that issues the change-read-column sequence and the
-codeword's DIN cycles itself, so the FIFO need not hold the failing codeword.
-The FIFO only keeps the entries issued after the codeword awaiting judgment,
-because a re-read takes the read position back to them.
+bytes of the next codeword are already out. The bus cycle in which the site acts
+on the judgment is given in the interface specification, section 3.5. The site
+keeps, for the codeword awaiting judgment and the one after it, the FIFO
+position, first column, scrambler state, byte and flags at its start. A codeword
+over threshold is re-read by a local branch that issues the change-read-column
+sequence and the codeword's DIN cycles itself, so the FIFO need not hold the
+failing codeword. The FIFO only keeps the entries issued after the codeword
+awaiting judgment, because a re-read takes the read position back to them.
 
 An operation other than DIN waits until every codeword is judged. This keeps a
 command from reaching the die while bytes are still returning on the same
