@@ -192,9 +192,13 @@ Code    Name      Action at the site
 ======  ========  ================================================================
 
 Set-block and set-page take no bus cycle of their own. A site executes one a
-core cycle, so a run of n of them costs n/2 idle bus cycles before the next
-operation, rounded down (none for one, one for two or three). After a WAIT or
-DELAY the figure is rounded up.
+core cycle and issues the next bus operation in the first bus cycle after the
+last of them, so a run of n costs n/2 idle bus cycles. The figure is rounded
+down when the run starts in the first core cycle of a bus cycle (none for one,
+one for two or three) and rounded up when it starts in the second. A run
+starts in the second core cycle after a WAIT or DELAY, and after a bus
+operation that reached an empty catch-up FIFO in the first core cycle of a bus
+cycle.
 
 3.3 Scrambler and data bytes
 ----------------------------
