@@ -87,10 +87,11 @@ set_output_delay -clock tap_tck -min  0.0 [get_ports tap_tdo]
 
 set crossing_delay 10.0
 
-# TCK is asynchronous to the core clock in every mode. The MBIST request and
-# the running, done and refused flags cross through two-flop synchronizers,
-# and the fail bits and cycle count are held while done reads 1, so each
-# crossing is bounded to one core cycle and its hold is not checked.
+# TCK is asynchronous to the core clock in every mode. The MBIST request, its
+# acknowledge and the running, done and refused flags cross through two-flop
+# synchronizers, and the fail bits and cycle count are held while the
+# captured done reads 1, so each crossing is bounded to one core cycle and its
+# hold is not checked.
 set_max_delay  $crossing_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 set_max_delay  $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]

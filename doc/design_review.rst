@@ -61,9 +61,9 @@ R-1     serious   1,024-byte codewords in a 256-entry FIFO with         An entry
 R-2     serious   A two-cycle timing of rst_n let a release near 10 ns  The release is timed as a single-cycle input with  sign-off timing (recovery
                   be sampled one core edge late, putting every port     no exception, on a first synchronizer flop whose   on u_reset), test=resets
                   10 ns out of step while timing signed off clean.      clock latency lands in the stable window.          (release at 2 and 10 ns)
-R-3     serious   A site that lagged took the read confirm and the      A DELAY opcode counted at the port, a WAIT that    test=timeout
-                  wait for ready back to back from its FIFO, and the    ignores rb_n for TWB bus cycles, and TCCS idle
-                  wait passed before the die went busy.                 cycles after each re-read column change.
+R-3     serious   A site that lagged took the read confirm and the      A DELAY opcode counted at the port, a WAIT that    test=timeout, WAIT and
+                  wait for ready back to back from its FIFO, and the    ignores rb_n for TWB bus cycles, and TCCS idle     DELAY testbench
+                  wait passed before the die went busy.                 cycles after each re-read column change.           (wait_delay_tb)
 R-4     serious   The command after a page's last strobe went out       An operation other than DIN waits until no byte    test=timeout, test=reread
                   while its bytes were still returning and before its   is outstanding and every codeword is judged.
                   codeword was judged.

@@ -79,15 +79,18 @@ scan_en      low     scan enable, which acts only in test mode
 ------------------------
 
 ``clk`` must run at 100 MHz before ``rst_n`` is released. The core reset is
-asserted at once, without a clock edge, and released through a two-flop
-synchronizer, and the release sets the phase of the site ports. The pin
-electronics release ``rst_n`` between 2 and 10 ns after one of their own
-bus-cycle edges (E0). The synchronizer samples the release at the next
-``clk`` edge (E1), the core reset ends at E2, and the first bus cycle starts
-at E4, 40 ns after E0. Port outputs then change only just after E4, E6 and so
-on, and port inputs are sampled at those edges. A later low pulse of
-``rst_n`` stops every engine, empties the FIFOs and takes the ports idle at
-once. Memory contents are kept.
+asserted and released through a two-flop synchronizer, each at the second
+``clk`` edge after ``rst_n`` changes, and the release sets the phase of the
+site ports. The pin electronics change ``rst_n`` between 2 and 10 ns after
+one of their own bus-cycle edges (E0). The synchronizer samples the release
+at the next ``clk`` edge (E1), the core reset ends at E2, and the first bus
+cycle starts at E4, 40 ns after E0. Port outputs then change only just after
+E4, E6 and so on, and port inputs are sampled at those edges. A later fall of
+``rst_n`` takes the ports idle and ``irq`` low at once. The core reset
+asserts at the second ``clk`` edge after the fall, which stops every engine
+and empties the FIFOs. Memory contents are kept. doc/interface.rst section
+4.1 gives the shortest low pulse and which memory accesses and SPI writes are
+still made.
 
 2.3 SPI clock and spi_cs_n
 --------------------------

@@ -329,12 +329,22 @@ The table below says what each reset does alone.
 ====================  ==================================================================
 Reset                 Effect
 ====================  ==================================================================
-rst_n low             Asserts the core reset at once: the sequencer stops, every site
-                      engine, FIFO level, CAM, logger count, MBIST run and register
-                      returns to its reset value, and the site ports go idle with
-                      ``siteK_ce_n`` high and DQ not driven. Resets the SPI logic at
-                      once. Memory contents are kept. Release: see 2.1; the core
-                      reset ends two cycles after the release is sampled.
+rst_n low             At once the site ports go idle (``siteK_ce_n`` high, DQ not
+                      driven), irq falls and the SPI logic is reset. The synchronizer
+                      samples the fall at the next rising ``clk`` edge and asserts
+                      the core reset at the edge after, so a low pulse must include a
+                      rising edge. The core runs through that second edge, and then
+                      the sequencer stops and every site engine, FIFO level, CAM,
+                      logger count, MBIST run and register returns to its reset
+                      value. Memory contents are kept. A memory access at that edge
+                      or before it is made whole, and none is made after it. A write
+                      frame is made at the fourth rising ``clk`` edge after SCK edge
+                      56 for a register, the fifth for SKIP_MAP and the sixth for
+                      PROGRAM high, or one edge later when the request synchronizer
+                      misses its first sample. A write whose edge comes after that
+                      of the core reset is discarded, and a PROGRAM or SKIP_MAP word
+                      then keeps its old value. The release is given in 2.1, and the
+                      core reset ends two cycles after the release is sampled.
 spi_cs_n high         Ends the SPI frame. A write frame ended before edge 56 has no
                       effect, and a read frame ended after edge 24 is still made (5.1).
 tap_trst_n low, or    Resets the TAP to Test-Logic-Reset with IDCODE selected, and
@@ -493,11 +503,28 @@ Stall against a valid operation                  The operation is held in the br
 MBIST request while the sequencer runs or any    Refused: the MBIST refused bit is set and no
 STATUS.EMPTY bit is clear                        run starts.
 MBIST request during a run                       Ignored.
+START against an MBIST request                   One of the two wins. A START taken at the
+                                                 request's edge or before runs its program
+                                                 to DONE, and the request is refused. A
+                                                 later START is refused, REFUSED set, and
+                                                 the run goes on.
+PROGRAM, SKIP_MAP or LOG access against an       An access taken at the request's edge or
+MBIST request                                    before is completed, and the run starts
+                                                 after it: a read returns the word and a
+                                                 write is made whole. A later one is refused
+                                                 as while MBIST is set.
 rst_n during an MBIST run                        The run stops and does not restart. The
                                                  memories hold March data.
 rst_n during an SPI frame                        The rest of the frame is discarded (4.1).
 rst_n during traffic                             Ports go idle at once; FIFOs are emptied.
 ===============================================  ==============================================
+
+The core takes an SPI access at the fourth rising ``clk`` edge after SCK edge
+56 of a write or SCK edge 24 of a read, and an MBIST request at the third
+rising ``clk`` edge after the TCK edge that loads it. Each is taken one edge
+later when its synchronizer misses the first sample. From the edge that takes
+a request, the core refuses accesses as while MBIST is set, also when the
+request is then refused.
 
 5.5 Interrupt
 -------------
@@ -526,8 +553,7 @@ LOG condition changes at edge E      E + 1
 DONE set by HALT, or cleared by      E + 2
 START, at edge E
 A CAM overflow flag set, or cleared  E + 2
-by CAM_CLEAR or the core reset, at
-edge E
+by CAM_CLEAR, at edge E
 IRQ_ENABLE written at edge E         E + 1, which is the fifth rising clk edge after
                                      SCK edge 56 of the frame, or the sixth when the
                                      request synchronizer misses its first sample
@@ -536,9 +562,9 @@ IRQ_ENABLE written at edge E         E + 1, which is the fifth rising clk edge a
 A write of IRQ_ENABLE on the edge where a condition's register changes needs
 no order of its own, because irq takes both registers as they stand after that
 edge. A write that meets DONE being set on edge E raises irq at E + 2, once the
-STATUS copy shows DONE. The core reset clears IRQ_ENABLE to 1h and irq at
-once. Outside test mode the TAP reset leaves IRQ_ENABLE alone, and a frame cut
-before SCK edge 56 writes nothing.
+STATUS copy shows DONE. ``rst_n`` takes irq low at once, and the core reset
+clears IRQ_ENABLE to 1h (4.1). Outside test mode the TAP reset leaves
+IRQ_ENABLE alone, and a frame cut before SCK edge 56 writes nothing.
 
 6. Instructions
 ===============
@@ -633,6 +659,18 @@ value last written. Fail bits are ordered program memory (0), skip maps 0 to 3
 request clears done, refused, the fail bits and the cycle count; a refused one
 sets refused only. These are held until the next accepted request or a core
 reset. The cycle count is valid while done reads 1.
+
+The core acknowledges a request one clk cycle after the edge that accepts,
+refuses or ignores it. A request that is ignored, or refused at the edge that
+takes it (5.4), is acknowledged at the next rising clk edge. One that is
+accepted, or refused for a START taken at the same edge, is acknowledged at the
+second, and an accept that waits for a memory access (5.4) delays the
+acknowledge by as many cycles. A request made while the core is in reset is
+acknowledged at once. From the TCK edge that loads the request up to and
+including the second rising TCK edge after the acknowledge, or the third when
+the TAP's synchronizer misses its first sample, the register captures done and
+refused as 0. A capture therefore never shows done or refused from before the
+request beside fields that the request has cleared.
 
 The instruction, the test-mode bit and the request are loaded on the rising
 TCK edge that leaves Update-IR or Update-DR, half a TCK period after the

@@ -130,7 +130,7 @@ accepted with the sequencer stopped and every FIFO empty, but an operation
 that the sequencer emitted just before it stopped can still be in the
 broadcast register or an input stage, and release 1.1 drives it on the site
 pins during the run. A host access to the program, a skip map or a logger
-that was taken before the accept is also still in flight, and its handshake
+is answered before the accept (interface, section 5.4), and its handshake
 must complete or the SPI target waits for ever. ``function_clock_on``
 therefore falls only when ``mbist_active`` is set, the broadcast register,
 the input stages and every site are empty and no memory access is pending in

@@ -138,19 +138,24 @@ TDO pad, because TDO is launched on the falling edge with 5 ns left (9.5).
 =========
 
 The chip has three reset domains. ``rst_n`` resets the core through a
-synchronizer that asserts at once and releases two cycles after the release
-edge, with one second stage for each unit (9.7), and resets the SPI logic
-directly. ``spi_cs_n`` high resets the SPI frame
-state. ``tap_trst_n`` and Test-Logic-Reset reset the TAP. doc/interface.rst
-section 4 gives what each does alone.
+two-flop synchronizer, with one second stage for each unit (9.7), so the core
+reset asserts and releases at the second ``clk`` edge after ``rst_n`` changes.
+The SRAMs keep their contents over the reset, so their inputs change only at
+clock edges, and every SRAM enable falls with the core reset. The site port
+outputs and irq take a second synchronizer whose reset asserts as soon as
+``rst_n`` falls, and ``rst_n`` resets the SPI logic directly. ``spi_cs_n``
+high resets the SPI frame state. ``tap_trst_n`` and Test-Logic-Reset reset the
+TAP. doc/interface.rst section 4 gives what each does alone.
 
 The release of ``rst_n`` decides which core edges are bus-cycle edges, so it is
 timed as an ordinary single-cycle input with the site pins' budget. The pin
 electronics change ``rst_n`` between 2 and 10 ns after a bus edge, so it is
 stable from 10 ns after one bus edge until 2 ns after the next core edge. The
-first synchronizer flop must sample inside that window, at a clock latency L
-from the pad with roughly 1.2 ns < L < 2.5 ns at the slow and fast corners.
-The recovery and removal checks on that flop prove it without an exception.
+first flop of each synchronizer must sample inside that window, at a clock
+latency L from the pad with roughly 1.2 ns < L < 2.5 ns at the slow and fast
+corners. The setup and hold checks on the core synchronizer's first flop, and
+the recovery and removal checks on the port synchronizer's, prove it without
+an exception.
 
 5. Modes
 ========
@@ -436,10 +441,10 @@ which gathered CAM entries and site values from all four sites through their
 read muxes into ``reg_rdata`` in one cycle. Both were changed in the RTL after
 the freeze, as that report called for.
 
-The first synchronizer flop (``u_reset.stage1``) stays at the centre and is
-the only flop that samples ``rst_n``. Every unit that takes the core reset has
-its own second stage, a kept copy in ``u_reset`` that is placed with the unit
-and followed by its own test-mode bypass. The table below lists the copies.
+The first flop of the core synchronizer (``u_reset.stage1``) stays at the
+centre. Every unit that takes the core reset has its own second stage, a kept
+copy in ``u_reset`` that is placed with the unit and followed by its own
+test-mode bypass. The table below lists the copies.
 
 =====  =========================================================================
 Copy   Unit
@@ -454,11 +459,14 @@ Copy   Unit
 13     MBIST controller
 =====  =========================================================================
 
-The copies are cleared by stage1 and sample stage1, so the pad reaches only
-stage1 and its recovery window (section 4) is unchanged. Stage1 rises at E1
-and every copy at E2, as the single second stage did, so each unit leaves
-reset at E2 and the bus-edge flops of every site first toggle at E3. The first
-bus cycle still starts at E4. Each copy drives only its own unit's reset tree.
+The copies sample stage1 and have no reset of their own, so both edges of
+the core reset come from clock edges. Stage1 rises at E1 and every copy at
+E2, as the single second stage did, so each unit leaves reset at E2 and the
+bus-edge flops of every site first toggle at E3. The first bus cycle still
+starts at E4. Each copy drives only its own unit's reset tree. The site port
+output registers and irq take the port synchronizer (``stage1_port``, with
+one second-stage copy for each site port and one for irq), which ``rst_n``
+clears at once and which releases at E2 with the core.
 
 A register read starts when the SPI target raises ``reg_req`` (edge T0), and
 ``reg_addr`` is held until ``reg_ack``. The register file takes the read

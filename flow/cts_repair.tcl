@@ -44,8 +44,8 @@ stage_report cts
 # only through the latency of the tree, so the stage stops if the tree has
 # moved them out of that window.
 set window [list \
-  "rst_n recovery" [worst_slack -scenes slow -path_delay max -from [get_ports rst_n] -to [get_pins u_core.u_reset.stage*/RESET_B]] \
-  "rst_n removal"  [worst_slack -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins u_core.u_reset.stage*/RESET_B]] \
+  "rst_n setup"    [worst_slack -scenes slow -path_delay max -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] \
+  "rst_n hold"     [worst_slack -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] \
   "DQ setup"       [worst_slack -scenes slow -path_delay max -from [get_ports site*_dq*] -to [get_pins u_core.u_site*.u_port.received*/D]] \
   "DQ hold"        [worst_slack -scenes fast -path_delay min -from [get_ports site*_dq*] -to [get_pins u_core.u_site*.u_port.received*/D]]]
 foreach {check slack} $window {

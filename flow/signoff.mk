@@ -34,11 +34,12 @@ final-sims: $(CHECK_DIR)/final.v
 # each kind of SRAM) on the final netlist, core skew and hold buffer area on
 # the final database.
 own-checks: check-floorplan final-scan-report final-scan-sim final-sims clock-gates-sim clock-skew gated-flops hold-buffers \
-            scan-capture-sim
+            scan-capture-sim memory-reset
 
 # Each of the project's checks refused on its kept bad input
 own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad scan-capture-sim-bad \
-                mbist-gate-sim-bad clock-gates-sim-bad clock-skew-bad gated-flops-bad hold-buffers-bad
+                mbist-gate-sim-bad clock-gates-sim-bad clock-skew-bad gated-flops-bad hold-buffers-bad \
+                memory-reset-bad
 
 # ==============================================================================
 # Sign-off

@@ -100,10 +100,10 @@ proc clock_port {net} {
 # shifting would clear. A synchronizer's first stage stays out because a chain
 # must not end on it or pass through it. Excluded flops go back to the plain
 # flop of the same function, so the TDO flops regain their clock-to-output
-# time. Only the synchronizer cells name a register stage1. Registers are
+# time. Only the synchronizers name a register stage1 or stage1_port. Registers are
 # matched by instance or output net, since synthesis renames some instances.
 set tap_pattern  {^u_core\.u_tap\.}
-set sync_pattern {^u_core\..*\.stage1(\$|$)}
+set sync_pattern {^u_core\..*\.stage1(_port)?(\$|$)}
 
 set flops    {}
 set excluded {}

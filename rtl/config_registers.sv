@@ -7,6 +7,7 @@ module config_registers
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pad_rst_n,
   input  logic         scan_shift,
 
   // register bus from the SPI target
@@ -25,6 +26,7 @@ module config_registers
   input  logic         seq_done,
   input  logic         stall,
   input  logic         mbist_active,
+  input  logic         mbist_reserved,
 
   // site configuration
   output logic [13:0]  ecc_threshold,
@@ -117,7 +119,10 @@ module config_registers
   assign site             = reg_addr[11:10];
   assign cam_site         = reg_addr[6:5];
 
-  assign blocked = seq_running || mbist_active;
+  // mbist_reserved rises at the edge that takes an MBIST request. A START or
+  // memory access taken at that edge or before goes first, because the
+  // controller then refuses the request or waits for the access.
+  assign blocked = seq_running || mbist_reserved;
 
   // IRQ_ENABLE is written whatever the sequencer and MBIST are doing, so
   // that the host can enable DONE after START.
@@ -145,19 +150,19 @@ module config_registers
   assign control_write = reg_req && reg_write && control_register;
   assign start_request = control_write && reg_wdata[0];
 
-  // Logger reads are refused only during and after MBIST, since the record
-  // memories then hold March data.
+  // Logger reads are refused only from an MBIST request on, since the
+  // record memories then hold March data.
   assign refuse = reg_req
                && ((blocked && (program_space || map_space))
                 || (blocked && reg_write && config_register)
                 || (blocked && start_request)
-                || (mbist_active && log_space && !reg_write));
+                || (mbist_reserved && log_space && !reg_write));
 
   assign program_commit    = reg_req && program_space && reg_write && reg_addr[0] && !blocked;
   assign program_low_write = reg_req && program_space && reg_write && !reg_addr[0] && !blocked;
   assign program_read      = reg_req && program_space && !reg_write && !blocked;
   assign map_access        = reg_req && map_space && !blocked;
-  assign log_read          = reg_req && log_space && !reg_write && !mbist_active;
+  assign log_read          = reg_req && log_space && !reg_write && !mbist_reserved;
   assign cam_read          = reg_req && cam_space && !reg_write;
   assign local_access      = reg_req && !(program_commit || program_read || map_access
                                           || log_read || cam_read);
@@ -712,8 +717,9 @@ module config_registers
 
   // DONE and CAM_OVF are taken from the STATUS copy, so that irq never rises
   // before STATUS shows its cause.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // irq follows rst_n at once, as the site pins do
+  always_ff @(posedge clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       irq <= 1'b0;
     end else begin
       irq <= (irq_enable[0] && |(log_over_threshold | log_full))

@@ -45,6 +45,8 @@ module frogmouth_core
   logic          crossbar_rst_n;
   logic          scheduler_rst_n;
   logic [3:0]    site_rst_n;
+  logic [3:0]    site_pad_rst_n;
+  logic          irq_rst_n;
   logic [3:0]    logger_rst_n;
   logic          spi_core_rst_n;
   logic          config_rst_n;
@@ -134,10 +136,12 @@ module frogmouth_core
   logic [12:0]   mbist_ff_cmd;
   logic [12:0]   mbist_fail;
   logic          mbist_request;
+  logic          mbist_request_ack;
   logic          mbist_running;
   logic          mbist_done;
   logic          mbist_refused;
   logic          mbist_active;
+  logic          mbist_reserved;
   logic          mbist_clock_on;
   logic          function_clock_on;
   logic          function_stopped;
@@ -156,13 +160,15 @@ module frogmouth_core
   // ==========================================================================
 
   reset_sync #(
-    .UNITS (14)
+    .UNITS (14),
+    .PORTS (5)
   ) u_reset (
     .clk        (clk),
     .rst_n_pad  (rst_n),
     .test_mode  (test_mode),
     .rst_n_unit ({mbist_rst_n, config_rst_n, spi_core_rst_n, logger_rst_n, site_rst_n,
-                  scheduler_rst_n, crossbar_rst_n, sequencer_rst_n})
+                  scheduler_rst_n, crossbar_rst_n, sequencer_rst_n}),
+    .rst_n_port ({irq_rst_n, site_pad_rst_n})
   );
 
   // The core reset ends at E2 and these flops first toggle at E3, so they
@@ -187,10 +193,9 @@ module frogmouth_core
   // ==========================================================================
 
   // From an accepted MBIST request to the next core reset the functional
-  // units have nothing to do. Their clocks stop only once an operation or a
-  // memory access that was in flight at the accept has finished, so that it
-  // still reaches the pins or answers the host as in an ungated design. A
-  // START taken in the accept cycle runs its program, as it always has.
+  // units have nothing to do. Their clocks stop only once an operation that
+  // was in flight at the accept has finished, so that it still reaches the
+  // pins as in an ungated design.
   assign function_quiet = !seq_running && !seq_start && !site_start && !op_valid && !broadcast_busy
                        && !(|site_valid) && (&empty) && !memory_busy;
 
@@ -266,6 +271,7 @@ module frogmouth_core
   ) u_site0 (
     .clk               (clk),
     .rst_n             (site_rst_n[0]),
+    .pad_rst_n         (site_pad_rst_n[0]),
     .scan_shift        (scan_shift),
     .function_clock_on (function_clock_on),
     .mbist_clock_on    (mbist_clock_on),
@@ -322,6 +328,7 @@ module frogmouth_core
   ) u_site1 (
     .clk               (clk),
     .rst_n             (site_rst_n[1]),
+    .pad_rst_n         (site_pad_rst_n[1]),
     .scan_shift        (scan_shift),
     .function_clock_on (function_clock_on),
     .mbist_clock_on    (mbist_clock_on),
@@ -378,6 +385,7 @@ module frogmouth_core
   ) u_site2 (
     .clk               (clk),
     .rst_n             (site_rst_n[2]),
+    .pad_rst_n         (site_pad_rst_n[2]),
     .scan_shift        (scan_shift),
     .function_clock_on (function_clock_on),
     .mbist_clock_on    (mbist_clock_on),
@@ -434,6 +442,7 @@ module frogmouth_core
   ) u_site3 (
     .clk               (clk),
     .rst_n             (site_rst_n[3]),
+    .pad_rst_n         (site_pad_rst_n[3]),
     .scan_shift        (scan_shift),
     .function_clock_on (function_clock_on),
     .mbist_clock_on    (mbist_clock_on),
@@ -611,6 +620,7 @@ module frogmouth_core
   config_registers u_config (
     .clk                (clk),
     .rst_n              (config_rst_n),
+    .pad_rst_n          (irq_rst_n),
     .scan_shift         (scan_shift),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
@@ -625,6 +635,7 @@ module frogmouth_core
     .seq_done           (seq_done),
     .stall              (stall),
     .mbist_active       (mbist_active),
+    .mbist_reserved     (mbist_reserved),
     .ecc_threshold      (ecc_threshold),
     .retry_limit        (retry_limit),
     .skip_mask          (skip_mask),
@@ -678,7 +689,10 @@ module frogmouth_core
     .rst_n       (mbist_rst_n),
     .scan_shift  (scan_shift),
     .request_tck (mbist_request),
+    .request_ack (mbist_request_ack),
     .seq_running (seq_running),
+    .seq_start   (seq_start),
+    .memory_busy (memory_busy),
     .fifo_empty  (empty),
     .mbist_en    (mbist_en),
     .mbist_clear (mbist_clear),
@@ -689,6 +703,7 @@ module frogmouth_core
     .done        (mbist_done),
     .refused     (mbist_refused),
     .active      (mbist_active),
+    .reserved    (mbist_reserved),
     .cycles      (mbist_cycles),
     .fail_held   (mbist_fail_held),
     .clock_on    (mbist_clock_on)
@@ -703,6 +718,7 @@ module frogmouth_core
     .tdo_oe        (tap_tdo_oe),
     .test_mode     (test_mode),
     .mbist_request (mbist_request),
+    .mbist_ack     (mbist_request_ack),
     .mbist_running (mbist_running),
     .mbist_done    (mbist_done),
     .mbist_refused (mbist_refused),

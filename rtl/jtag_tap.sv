@@ -16,6 +16,7 @@ module jtag_tap
   output logic        mbist_request,
 
   // MBIST status from the core domain
+  input  logic        mbist_ack,
   input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic        mbist_refused,
@@ -55,9 +56,13 @@ module jtag_tap
   logic        select_mbist;
   logic        long_register;
 
+  logic        ack_sync;
+  logic        request_pending;
   logic        running_sync;
   logic        done_sync;
   logic        refused_sync;
+  logic        done_status;
+  logic        refused_status;
   logic        tck_n;
 
   logic        ir_load;
@@ -146,8 +151,13 @@ module jtag_tap
   // MBIST status from the clk domain
   // ==========================================================================
 
-  // Fail bits and the cycle count are captured without synchronizers. They
-  // are static while done reads 1, and only then are they meaningful.
+  sync_cell u_ack_sync (
+    .clk      (tck),
+    .rst_n    (trst_n),
+    .async_in (mbist_ack),
+    .sync_out (ack_sync)
+  );
+
   sync_cell u_running_sync (
     .clk      (tck),
     .rst_n    (trst_n),
@@ -169,6 +179,16 @@ module jtag_tap
     .sync_out (refused_sync)
   );
 
+  // Fail bits and the cycle count are captured without synchronizers. The
+  // core clears them with done and refused when it accepts a request, while
+  // done_sync and refused_sync still hold the old values, so those two are
+  // captured as 0 until the acknowledge has passed u_ack_sync. The core
+  // raises the acknowledge a cycle after the results, so the status
+  // synchronizers have taken them by then.
+  assign request_pending = mbist_request & ~ack_sync;
+  assign done_status     = done_sync & ~request_pending;
+  assign refused_status  = refused_sync & ~request_pending;
+
   // ==========================================================================
   // Data registers
   // ==========================================================================
@@ -178,7 +198,7 @@ module jtag_tap
     if (select_idcode) begin
       dr_capture = JTAG_IDCODE;
     end else if (select_mbist) begin
-      dr_capture = {mbist_cycles, mbist_fail, refused_sync, done_sync, running_sync};
+      dr_capture = {mbist_cycles, mbist_fail, refused_status, done_status, running_sync};
     end else if (select_test_mode) begin
       dr_capture = {31'd0, test_mode};
     end else begin

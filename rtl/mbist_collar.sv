@@ -51,6 +51,7 @@ module mbist_collar
   logic                 take;
 
   logic                 bist_en_delayed;
+  logic                 bist_take;
   logic                 data_bit;
   logic                 check_issued;
   logic                 check_read;
@@ -115,7 +116,7 @@ module mbist_collar
     if (!rst_n) begin
       bist_en         <= 1'b0;
       bist_en_delayed <= 1'b0;
-      bist_men        <= 1'b0;
+      bist_take       <= 1'b0;
       bist_wen        <= 1'b0;
       bist_ren        <= 1'b0;
       bist_addr       <= '0;
@@ -124,7 +125,7 @@ module mbist_collar
     end else begin
       bist_en         <= mbist_en;
       bist_en_delayed <= bist_en;
-      bist_men        <= take;
+      bist_take       <= take;
       bist_wen        <= take & cmd_write;
       bist_ren        <= take & ~cmd_write;
       bist_addr       <= cmd_addr;
@@ -138,7 +139,12 @@ module mbist_collar
   // The functional enable is held low from the cycle before BIST_EN rises to
   // the cycle after it falls, so the macro sees an idle edge on both sides of
   // every change of its BIST mux.
-  assign ram_men = func_men & ~(mbist_en | bist_en | bist_en_delayed);
+  assign ram_men = func_men & ~(mbist_en | bist_en | bist_en_delayed) & rst_n;
+
+  // Both enables fall with the core reset, which asserts on a clock edge, so
+  // the macro is idle from the next edge while the registers that drive its
+  // other pins are still clearing.
+  assign bist_men = bist_take & rst_n;
 
   // ==========================================================================
   // Compare

@@ -9,11 +9,15 @@ module mbist_controller
   input  logic        rst_n,
   input  logic        scan_shift,
 
-  // request level from the TAP (TCK domain, synchronized here)
+  // request level from the TAP (TCK domain, synchronized here), and its
+  // acknowledge back to the TAP
   input  logic        request_tck,
+  output logic        request_ack,
 
   // conditions for a run
   input  logic        seq_running,
+  input  logic        seq_start,
+  input  logic        memory_busy,
   input  logic [3:0]  fifo_empty,
 
   // command buses to the collars, registered
@@ -28,6 +32,7 @@ module mbist_controller
   output logic        done,
   output logic        refused,
   output logic        active,
+  output logic        reserved,
   output logic [15:0] cycles,
   output logic [12:0] fail_held,
   output logic        clock_on
@@ -54,6 +59,9 @@ module mbist_controller
   logic       request_previous;
   logic       request_rise;
   logic       allowed;
+  logic       claim;
+  logic       pending;
+  logic       refuse;
   logic       accept;
   logic       run_end;
   logic       running_delayed;
@@ -82,8 +90,11 @@ module mbist_controller
   // Request from the TAP
   // ==========================================================================
 
-  // Both the synchronizer and the previous-value flop reset to 1, so a request
-  // level that is already high when the core reset ends starts nothing.
+  // The synchronizer and both flops reset to 1, so a request level that is
+  // already high when the core reset ends starts nothing. request_ack follows
+  // one cycle after the edge that accepts, refuses or ignores a rise, never
+  // while it is pending, so that every result of the decision reaches the
+  // TAP's synchronizers a cycle ahead of it.
   sync_cell #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (
@@ -96,14 +107,33 @@ module mbist_controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_previous <= 1'b1;
+      request_ack      <= 1'b1;
     end else begin
       request_previous <= request_sync;
+      request_ack      <= request_previous & ~pending;
     end
   end
 
   assign request_rise = request_sync & ~request_previous;
-  assign allowed      = ~seq_running & (&fifo_empty);
-  assign accept       = request_rise & ~running & allowed;
+  assign allowed      = ~seq_running & ~seq_start & (&fifo_empty);
+  assign claim        = request_rise & ~running & ~pending;
+  assign refuse       = (claim | pending) & ~allowed;
+  assign accept       = pending & allowed & ~memory_busy;
+
+  // A request is held pending for at least one cycle before the accept. The
+  // register file refuses START and every memory access from the edge that
+  // sets pending, and what it took at that edge or earlier is seen here: a
+  // START in seq_start refuses the request, and the accept waits until a
+  // memory access has been answered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (claim | pending) & allowed & ~accept;
+    end
+  end
+
+  assign reserved = pending | active;
 
   // ==========================================================================
   // Run sequence
@@ -247,7 +277,7 @@ module mbist_controller
     end else if (accept) begin
       refused <= 1'b0;
       active  <= 1'b1;
-    end else if (request_rise && !running) begin
+    end else if (refuse) begin
       refused <= 1'b1;
     end
   end

@@ -10,6 +10,7 @@ module site_engine
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pad_rst_n,
   input  logic        scan_shift,
   input  logic        function_clock_on,
   input  logic        mbist_clock_on,
@@ -566,6 +567,8 @@ module site_engine
   // since from the next cycle on it belongs to the skipped block.
   assign timer_free    = !(wait_active || delay_active) || (timer_end && !wait_timeout);
 
+  // A WAIT or DELAY can issue at the edge where the previous one ends, so an
+  // issue writes both flags and never leaves the ending one set.
   always_ff @(posedge function_clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_active    <= 1'b0;
@@ -573,10 +576,9 @@ module site_engine
       timeout_record <= 1'b0;
     end else begin
       timeout_record <= timeout_event;
-      if (issue_cycle && head_wait) begin
-        wait_active <= 1'b1;
-      end else if (issue_cycle && head_delay) begin
-        delay_active <= 1'b1;
+      if (issue_cycle && (head_wait || head_delay)) begin
+        wait_active  <= head_wait;
+        delay_active <= head_delay;
       end else if (timer_end) begin
         wait_active  <= 1'b0;
         delay_active <= 1'b0;
@@ -643,6 +645,7 @@ module site_engine
   site_port u_port (
     .clk               (clk),
     .rst_n             (rst_n),
+    .pad_rst_n         (pad_rst_n),
     .scan_shift        (scan_shift),
     .function_clock_on (function_clock_on),
     .bus_edge          (bus_edge),

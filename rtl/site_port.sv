@@ -7,6 +7,7 @@ module site_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pad_rst_n,
   input  logic        scan_shift,
   input  logic        function_clock_on,
   input  logic        bus_edge,
@@ -107,8 +108,8 @@ module site_port
     end
   end
 
-  always_ff @(posedge bus_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge bus_clk or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       dq_out <= 8'd0;
       dq_oe  <= 1'b0;
       ce_n   <= 1'b1;

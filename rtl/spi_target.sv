@@ -129,25 +129,30 @@ module spi_target
 
   // The hold registers and the toggle are outside the frame reset, so a
   // write completes in the core even when spi_cs_n rises right after edge 56.
-  always_ff @(posedge spi_sck or negedge spi_rst_n) begin
-    if (!spi_rst_n) begin
-      address_hold   <= 16'd0;
-      wdata_hold     <= 32'd0;
-      write_hold     <= 1'b0;
-      request_toggle <= 1'b0;
-    end else begin
-      if (address_edge) begin
-        address_hold <= {shift[14:0], spi_mosi};
-      end
+  // The hold registers have no reset at all, because the core can still take
+  // a request in the two cycles before its own reset asserts and must then
+  // read the whole address and data, not a half-cleared copy. The toggle is
+  // cleared by the core reset, together with the synchronizer that reads it,
+  // so that a rst_n pulse that the core does not see cannot change it into a
+  // request.
+  always_ff @(posedge spi_sck) begin
+    if (address_edge) begin
+      address_hold <= {shift[14:0], spi_mosi};
+    end
 
-      if (address_edge && read_frame) begin
-        write_hold     <= 1'b0;
-        request_toggle <= !request_toggle;
-      end else if (data_edge) begin
-        wdata_hold     <= {shift[30:0], spi_mosi};
-        write_hold     <= 1'b1;
-        request_toggle <= !request_toggle;
-      end
+    if (address_edge && read_frame) begin
+      write_hold <= 1'b0;
+    end else if (data_edge) begin
+      wdata_hold <= {shift[30:0], spi_mosi};
+      write_hold <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_sck or negedge rst_n) begin
+    if (!rst_n) begin
+      request_toggle <= 1'b0;
+    end else if ((address_edge && read_frame) || data_edge) begin
+      request_toggle <= !request_toggle;
     end
   end
 

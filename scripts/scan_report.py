@@ -11,7 +11,7 @@ CHAINS = 8
 BALANCE = 1
 SCAN_CLOCKS = ("clk", "spi_sck")
 TAP = re.compile(r"^u_core\.u_tap\.")
-FIRST_STAGE = re.compile(r"^u_core\..*\.stage1(\$|$)")
+FIRST_STAGE = re.compile(r"^u_core\..*\.stage1(_port)?(\$|$)")
 
 
 def master(inst):

@@ -14,6 +14,7 @@ odb   = "$flow/final.odb"
 gds   = "$flow/final.gds"
 
 
+# =======================================================================
 # ==============================================================================
 # Goals
 # ==============================================================================
@@ -24,6 +25,7 @@ gds   = "$flow/final.gds"
 figure = "power_mw"
 max    = 113
 
+# =======================================================================
 # ==============================================================================
 # MBIST refusal and re-read column gap
 # ==============================================================================
@@ -32,3 +34,31 @@ max    = 113
 top      = "frogmouth_extra_tb"
 files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/frogmouth_extra_tb.sv"]
 plusargs = ["+test=mbist_refused", "+test=tccs"]
+
+# =======================================================================
+# ==============================================================================
+# WAIT and DELAY back to back
+# ==============================================================================
+
+[[extra_bench]]
+top      = "wait_delay_tb"
+files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/wait_delay_site.sv", "tests/benches/wait_delay_tb.sv"]
+plusargs = ["+test=busy_die", "+test=ready_die", "+test=delay_sweep"]
+
+# ==============================================================================
+# MBIST status around a request
+# ==============================================================================
+
+[[extra_bench]]
+top      = "mbist_status_tb"
+files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/mbist_status_tb.sv"]
+plusargs = ["+test=status"]
+
+# ==============================================================================
+# START and host accesses against the MBIST request
+# ==============================================================================
+
+[[extra_bench]]
+top      = "mbist_meet_tb"
+files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/mbist_meet_tb.sv"]
+plusargs = ["+test=start", "+test=program", "+test=skip_map", "+test=log"]

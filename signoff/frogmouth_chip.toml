@@ -121,6 +121,13 @@ to     = ["u_core.u_spi.*"]
 modes  = ["func", "capture", "mbist", "jtag"]
 reason = "rst_n clears the SCK logic directly, because SCK may be stopped. At its release that logic is stopped, or idle until spi_cs_n rises when the reset fell in mid-frame. In shift SCK and the core clock are one tester clock, and the path is timed"
 
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_reset.*stage2*"]
+to     = ["u_core.u_spi.request_toggle*"]
+modes  = ["func", "capture", "mbist", "jtag"]
+reason = "the core reset clears the request toggle together with the core synchronizer that reads it. At the release no frame can reach edge 24 or 56 before the core is out of reset, so the toggle holds its value through the release"
+
 # TAP and memory BIST
 [[crossing]]
 scheme = "static"
@@ -138,9 +145,14 @@ from   = ["u_core.u_mbist.running*", "u_core.u_mbist.done*", "u_core.u_mbist.ref
 reason = "MBIST status levels from the core, each taken by a two-flop synchronizer on TCK"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_mbist.request_ack*"]
+reason = "the request level, acknowledged by the core one clk cycle after the edge that accepts, refuses or ignores the request, and taken by a two-flop synchronizer on TCK"
+
+[[crossing]]
 scheme = "other"
 from   = ["u_core.u_mbist.fail_held*", "u_core.u_mbist.cycles*"]
-reason = "the fail bits and the cycle count are captured into the MBIST data register without synchronizers. They are static while done reads 1, which the host reads through its synchronizer first, and have no meaning before"
+reason = "the fail bits and the cycle count are captured into the MBIST data register without synchronizers, and have meaning only while done reads 1. The core loads them with done at the end of a run and clears them with done when it accepts a request. The TAP captures done through its synchronizer, and as 0 from the edge that loads a request until the acknowledge has passed its own synchronizer. The acknowledge follows the clear by one clk cycle, so a capture that shows done 1 takes them held, unless a core reset fell in the two TCK edges before it"
 
 [[crossing]]
 scheme = "other"

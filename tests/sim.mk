@@ -163,3 +163,28 @@ scan-capture-sim-bad: scan-order
 test-logs:
 	cp $(LOGS)/scan_capture.log runs/scan_capture.log
 	cat $(LOGS)/mbist_gate.log $(LOGS)/mbist_gate_stuck.log > runs/mbist_gate.log
+
+# ==============================================================================
+# SRAM inputs against the core reset
+# ==============================================================================
+
+.PHONY: memory-reset memory-reset-bad
+
+# The memories keep their contents over rst_n. Every register whose output
+# reaches an SRAM input through logic must therefore clear only after a clock
+# edge, and every SRAM enable must be held low by the core reset through
+# logic alone, so that it is low at the next edge.
+memory-reset:
+	tests/memory_reset/memory_reset.py --design $(DESIGN_JSON) --work $(SIM_BUILD)/memory_reset
+
+# An SRAM address register cleared by rst_n itself, and an enable register
+# whose reset asserts on a clock edge but that reaches the pin ungated, must
+# both be refused.
+memory-reset-bad:
+	@mkdir -p $(LOGS)
+	! tests/memory_reset/memory_reset.py --files tests/memory_reset/memory_reset_bad.sv \
+	  --top memory_reset_bad --macros 1 --test-mode test_mode --work $(SIM_BUILD)/memory_reset_bad \
+	  > $(LOGS)/memory_reset_bad.log 2>&1
+	grep "address_q -> u_ram.A_ADDR" $(LOGS)/memory_reset_bad.log
+	grep "u_ram.A_MEN is not held low by the core reset alone" $(LOGS)/memory_reset_bad.log
+	grep "FAIL memory reset: 1 SRAM enables not held low by the core reset, and 1 state" $(LOGS)/memory_reset_bad.log

@@ -27,9 +27,10 @@ module clock_gates_tb;
   localparam int  REPORT_LIMIT   = 40;
 
   // Offsets in ns of the SPI request edge from the TAP update, one core cycle
-  // apart. The accept follows the update by three edges, so reads from -30
-  // to -10 ns are still in the memory at the accept, and a START at -90 or
-  // -80 ns leaves its CMD in the broadcast register.
+  // apart. The request is taken three edges after the update and accepted
+  // once a memory access taken before it has been answered, so reads up to
+  // -10 ns are answered, and a START at -80 ns leaves its CMD in the
+  // broadcast register.
   localparam int  ACCESS_FIRST = -40;
   localparam int  ACCESS_STEPS = 6;
   localparam int  START_FIRST  = -110;

@@ -336,11 +336,6 @@ Open:
   assertion at the first clock edge, before the reset has acted, because
   the bench holds the reset low from time zero. It was tried as an extra
   bench to reach the reset survivors and taken out again.
-* Two outcomes at the MBIST accept that the specification does not define,
-  found by the clock-gate check and present in release 1.1 too: START
-  taken in the accept cycle runs its program on March data, and a PROGRAM
-  read one cycle before the accept returns the previous SRAM output.
-  Release 2.0 keeps release 1.1's behaviour for both.
 * The specification's 10 pF board load on the 32 DQ pads and ports and on
   spi_miso lies past the 10 pF end of those pads' delay tables (10.39 and
   10.25 pF with the pads' own pins). This is the one row in
