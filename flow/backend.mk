@@ -107,8 +107,8 @@ export IHP_SCRIPTS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 # Cell delays, slow and fast, are the kit's into the smallest load.
 export ECO_HOLD_MARGIN   ?= 0.03
 
-# Output slew at the slow corner above which a core clock buffer of the
-# ECO stage's database is made stronger
+# Output slew at the slow corner above which a core clock buffer is made
+# stronger on the route stage's global routes
 export ECO_CLOCK_SLEW    ?= 0.09
 export ROUTE_HOLD_MARGIN ?= 0.08
 export ECO_SETUP_MARGIN  ?= 0.05
@@ -162,12 +162,12 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/net_order
                            flow/extract.tcl flow/timing.tcl FORCE
 	$(call content_stamp,$(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_CLOCK_LAYERS) $(ROUTE_REGION_ADJUSTMENTS) \
 	  $(ROUTE_SRAM_ADJUSTMENTS) $(ROUTE_HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SETUP_GATE) \
-	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
+	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(ECO_CLOCK_SLEW) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/net_order.tcl flow/hold_cells.tcl flow/electrical.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
-	  $(ECO_CLOCK_SLEW) $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
+	  $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
 	  $(ECO_DIODE_SPAN) $(ECO_MAX_MOVE))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE

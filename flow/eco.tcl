@@ -76,9 +76,11 @@ if {$antenna_nets > 0} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
 }
 
-# Clock drivers round the SRAMs
-set clock_buffers [strengthen_clock_drivers $::env(ECO_CLOCK_SLEW)]
-puts "eco: round $round, $clock_buffers clock buffers made stronger"
+# Clock buffers keep the size that the route stage gave them. A stronger
+# one is wider, the legalizer moves it, and its nets are routed again round
+# what is already there. In run R28 one sg13g2_buf_16 took its input net
+# from 0.052 to 0.189 pF, and with no balancing after the rounds its
+# registers' clock came 0.25 ns later and core skew rose from 0.51 to 0.77 ns.
 
 # Setup by sizing and buffering, then slew and capacitance on the extracted
 # wires (electrical.tcl), then hold by delay cells, in every scene. Pin
