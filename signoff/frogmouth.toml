@@ -43,7 +43,7 @@ plusargs = ["+test=mbist_refused", "+test=tccs"]
 [[extra_bench]]
 top      = "wait_delay_tb"
 files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/wait_delay_site.sv", "tests/benches/wait_delay_tb.sv"]
-plusargs = ["+test=busy_die", "+test=ready_die", "+test=delay_sweep"]
+plusargs = ["+test=busy_die", "+test=ready_die", "+test=delay_sweep", "+test=reset_idle"]
 
 # ==============================================================================
 # MBIST status around a request

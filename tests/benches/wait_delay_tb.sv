@@ -8,7 +8,8 @@ module wait_delay_tb;
 
   import frogmouth_tb_pkg::*;
 
-  localparam real SPI_HALF = 20.0;
+  localparam real        SPI_HALF    = 20.0;
+  localparam logic [7:0] RELEASED_DQ = 8'hA5;
 
   // ==========================================================================
   // Pins
@@ -100,10 +101,18 @@ module wait_delay_tb;
   int         misaligned [4];
 
   // DQ carries FFh in every bus cycle that the chip does not drive
-  assign site0_dq = site_we_n[0] ? 8'hFF : 8'hzz;
-  assign site1_dq = site_we_n[1] ? 8'hFF : 8'hzz;
-  assign site2_dq = site_we_n[2] ? 8'hFF : 8'hzz;
-  assign site3_dq = site_we_n[3] ? 8'hFF : 8'hzz;
+  // while rst_n is high
+  assign site0_dq = site_we_n[0] && rst_n ? 8'hFF : 8'hzz;
+  assign site1_dq = site_we_n[1] && rst_n ? 8'hFF : 8'hzz;
+  assign site2_dq = site_we_n[2] && rst_n ? 8'hFF : 8'hzz;
+  assign site3_dq = site_we_n[3] && rst_n ? 8'hFF : 8'hzz;
+
+  // While rst_n is low the sites release DQ to a weak A5h. Verilator has no Z
+  // at a two-state pin, so a chip still driving shows only as another value.
+  assign (weak0, weak1) site0_dq = RELEASED_DQ;
+  assign (weak0, weak1) site1_dq = RELEASED_DQ;
+  assign (weak0, weak1) site2_dq = RELEASED_DQ;
+  assign (weak0, weak1) site3_dq = RELEASED_DQ;
   assign site_dq  = '{site0_dq, site1_dq, site2_dq, site3_dq};
 
   for (genvar k = 0; k < 4; k++) begin : site
@@ -409,6 +418,76 @@ module wait_delay_tb;
   endtask
 
   // ==========================================================================
+  // Reset in mid-write
+  // ==========================================================================
+
+  localparam logic [7:0] WRITE_BYTE = 8'h3C;
+  localparam int         WRITES     = 4096;
+
+  // Falls of rst_n, in core cycles after a bus-cycle edge
+  localparam real RESET_OFFSETS [6] = '{0.05, 0.4, 0.95, 1.05, 1.4, 1.95};
+
+  task automatic test_reset_idle();
+    logic [63:0] write_run;
+    realtime     bus_edge;
+    realtime     fall;
+    bit          idle;
+    string       when;
+
+    power_up();
+    for (int k = 0; k < 4; k++)
+      spi_write(MEM_SKIP_MAP + 16'h400 * 16'(k), 32'd0);
+
+    write_run = operation(3'd2, WRITE_BYTE, 16'd0);
+    write_run[29:16] = 14'(WRITES - 1);
+    write_instruction(0, SETBLK);
+    write_instruction(1, write_run);
+    write_instruction(2, HALT);
+
+    foreach (RESET_OFFSETS[i]) begin
+      spi_write(REG_CONTROL, CONTROL_START);
+
+      // bus phase from the fall of ce_n
+      bus_edge = -1.0;
+      for (int c = 0; c < 1000 && bus_edge < 0.0; c++) begin
+        @(negedge clk);
+        if (!site_ce_n[0])
+          bus_edge = $realtime - period_ns / 2.0;
+      end
+      if (bus_edge < 0.0) begin
+        fail("reset_idle", "site 0: ce_n never fell after START");
+        return;
+      end
+
+      fall = bus_edge + 20.0 * period_ns + RESET_OFFSETS[i] * period_ns;
+      #(fall - $realtime);
+
+      // every site writing
+      for (int k = 0; k < 4; k++) begin
+        if (site_ce_n[k] || site_we_n[k] || site_dq[k] != WRITE_BYTE)
+          fail("reset_idle", $sformatf("site %0d: ce_n %b we_n %b dq %02Xh before rst_n fell, expected DOUT %02Xh",
+                                       k, site_ce_n[k], site_we_n[k], site_dq[k], WRITE_BYTE));
+      end
+
+      rst_n = 1'b0;
+      #1.0;
+
+      when = $sformatf("1 ns after rst_n fell %0.2f core cycles into a bus cycle", RESET_OFFSETS[i]);
+      for (int k = 0; k < 4; k++) begin
+        idle = site_ce_n[k] && !site_cle[k] && !site_ale[k] && site_we_n[k] && site_re_n[k];
+        if (!idle)
+          fail("reset_idle", $sformatf("site %0d: port not idle %s (ce_n %b cle %b ale %b we_n %b re_n %b)",
+                                       k, when, site_ce_n[k], site_cle[k], site_ale[k], site_we_n[k], site_re_n[k]));
+        if (site_dq[k] != RELEASED_DQ)
+          fail("reset_idle", $sformatf("site %0d: dq driven to %02Xh %s", k, site_dq[k], when));
+      end
+      note($sformatf("rst_n fell %0.2f core cycles into a DOUT bus cycle", RESET_OFFSETS[i]));
+
+      power_up();
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -437,6 +516,8 @@ module wait_delay_tb;
       test_ready_die();
     else if (name == "delay_sweep")
       test_delay_sweep();
+    else if (name == "reset_idle")
+      test_reset_idle();
     else
       fail("main", {"unknown test ", name});
     repeat (10) @(posedge clk);
