@@ -284,7 +284,8 @@ TWB+1 bus cycles. If it has not ended after TIMEOUT bus cycles (0 acts as 1),
 the site logs a TIMEOUT record and discards every operation up to the next
 set-block operation, as in a skipped block (3.4), so that a dead die never
 holds the chip. A DELAY operation idles the port for its field's count of bus
-cycles (0 takes none).
+cycles (0 takes none, except right after a WAIT or DELAY, where it costs one
+bus cycle as a set-block does, 3.2).
 
 3.7 Failing-column CAM
 ----------------------
@@ -670,7 +671,9 @@ acknowledged at once. From the TCK edge that loads the request up to and
 including the second rising TCK edge after the acknowledge, or the third when
 the TAP's synchronizer misses its first sample, the register captures done and
 refused as 0. A capture therefore never shows done or refused from before the
-request beside fields that the request has cleared.
+request beside fields that the request has cleared. A core reset is not
+signalled to the TAP, so a capture in the two TCK edges after the core reset
+asserts can still show done or refused from before it beside cleared fields.
 
 The instruction, the test-mode bit and the request are loaded on the rising
 TCK edge that leaves Update-IR or Update-DR, half a TCK period after the
