@@ -115,6 +115,12 @@ D3      6c80564+   CTS (x2)    n/a            n/a           n/a        n/a      
 D4      f290fba    CTS (x2)    n/a            n/a           n/a        n/a       n/a    n/a          r26_r28_reproducible_gds.rst
 D5      8af186b    GDS         +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
 R28     8af186b    sign-off    +0.074 (ext)   0.00 (ext)    +0.030     0         0      717,475      r26_r28_reproducible_gds.rst
+D6      ea6bf1c    final       +0.074 (ext)   0.00 (ext)    +0.030     0         n/a    717,475      r29_rtl_repairs_layout.rst
+E29     29aa050    final       +0.074 (ext)   0.00 (ext)    +0.032     0         n/a    716,790      r29_rtl_repairs_layout.rst
+R29     2f6fed1    sign-off    -0.016 (so,    0.00 (so)     +0.040 so  0         0      721,286      r29_rtl_repairs_layout.rst
+                   (FAIL)      fast)
+R30     2f6fed1,   GDS         +0.073 (ext)   0.00 (ext)    +0.043     0         n/a    721,307      r29_rtl_repairs_layout.rst
+        bf0850e                +0.008 fast
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -145,6 +151,13 @@ folder held R26's databases up to scan stitching (r26_r28_reproducible_gds.rst);
 order after each section of the tree stage. D5 and R28 wrote one GDS; R28's
 figures here are its final stage's; its sign-off run ended OPEN on the pad
 load, and its own core skew check failed (0.771 ns).
+D6 is ``make final`` of ea6bf1c in a clean clone, which gave R28's final
+figures and skew to the register; E29 is 29aa050's ECO rounds and final stage
+on D6's routed database. R29's slow-corner setup is +0.073 ns and its fast
+miss is stage1_port's recovery. R30 is a second clean clone of 2f6fed1, whose
+routed database equals R29's byte for byte, with the ECO rounds, final stage
+and GDS at bf0850e; its sign-off run was still going when this table was
+last written.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

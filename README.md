@@ -11,7 +11,7 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.0, run R24](runs/routed.png)
+![Routed chip, release 2.0, run R29](runs/routed.png)
 
 The repository holds three releases of the same chip. Each is built by
 `make signoff` in a checkout of its commit, from an empty build folder.
@@ -20,10 +20,11 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst) | 8af186b (HEAD's flow) | **not signed off**: SIGNOFF OPEN, 27 checks passed, pad load open, as releases 1.0 and 1.1 (runs R24 to R27, on d9b98a7's flow); both power targets met (estimates); views and manifest from run R24; the GDS of 8af186b is reproducible (runs R28 and D5), but R28 fails the own core skew check (0.771 ns over 0.6) and its `make signoff` exits 2 |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | bf0850e (HEAD's flow and RTL) | **not signed off**: run R29 (2f6fed1) ended SIGNOFF FAIL on one recovery miss of 0.016 ns at the fast corner, with every own check passing; R30 (the fix, bf0850e) is built, its sign-off run not yet ended; views and manifest still from run R24 (the layout before the repairs) |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
-patch is folded in), and `make signoff` builds and signs off release 2.0.
+patch is folded in) with four RTL repairs (section "RTL repairs" below),
+and `make signoff` builds and signs off release 2.0.
 The open item of releases 1.0 and 1.1 is electrical: the specification's
 10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end
 of those pads' delay tables, and the kit has no such pad characterized
@@ -84,34 +85,77 @@ internal slew or capacitance miss, 58.8% utilization and 1.63% hold
 buffers. R28's sign-off run ended SIGNOFF OPEN on the pad-load row alone
 (setup +0.07385 ns, hold +0.030241 ns, 92.29 mW), but the own core skew
 check failed (slow spread 0.771 ns over 0.600, two registers at 3.30 and
-3.37 ns), so its `make signoff` exited with status 2; the cause is not yet
-known. The
-figures below are R24's unless another source is named: "sign-off" is its
-sign-off run, "flow" its final stage's report, "own" the project's checks
-run by `make signoff` on its build.
+3.37 ns), so its `make signoff` exited with status 2. The first ECO round
+had made 12 clock buffers stronger; the wider cells were legalized aside
+and their clock nets routed again longer, with no balancing after the
+rounds (runs/r29_rtl_repairs_layout.rst, section 1). From 29aa050 the ECO
+rounds leave clock buffers as the route stage sized them, and on R28's
+routes that gave 0.507 ns (run E29).
+
+Run R29, `make signoff` of 2f6fed1 (the repaired RTL, section "RTL
+repairs", and 29aa050's ECO rounds), exited with status 2 after 7,503 s:
+
+    SIGNOFF FAIL frogmouth (not signed off): 25 passed; failed: slack;
+    open: mutants, electrical
+
+Slack failed on one endpoint alone, the recovery of the port reset
+synchronizer's first stage (u_core.u_reset.stage1_port) from rst_n at the
+fast corner, -0.015767 ns in the func, mbist and jtag modes: a delay cell
+that the route stage put on the rst_n tree for three SPI registers also fed
+it. Mutants and electrical are open on their rows of signoff/pending. Every
+other check passed, crossings, equivalence, LVS, DRC and clocks included,
+and so did every own check, core skew at 0.405 ns. Commit bf0850e moves
+such a first stage off a shared delay cell in the ECO rounds. Run R30 ran
+it on R29's routes (a second clean build of 2f6fed1, whose routed database
+equals R29's): its final stage reads setup +0.073 ns slow and +0.008 ns
+fast and hold +0.043 ns; its sign-off run had not ended when this README
+was written (runs/r29_rtl_repairs_layout.rst).
+
+The figures below are R29's unless another source is named: "sign-off" is
+its sign-off run, "flow" its final stage's report, "own" the project's
+checks run by `make signoff` on its build.
 
 | Target | Limit | Release 2.0 | Source | State |
 |---|---|---|---|---|
-| Sign-off checks | pass | 27 passed, electrical open on the pad-load row alone; antenna 0 nets, equiv 6 of 6 (gates and buffers proved against the RTL), LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 105 of 105, routing, IR, power, gatesim 24 of 24, mutants, coverage, bench | sign-off, R24 | open (pad load) |
-| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench | met |
+| Sign-off checks | pass | R29: 25 passed; slack failed on one recovery endpoint (-0.015767 ns, fast); mutants and electrical open on signoff/pending; crossings 22 of 22, equiv 6 of 6, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 102 of 105 | sign-off, R29 | **failed** (slack); R30 pending |
+| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench, R29 | met |
 | Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage (CI run) | met |
-| Mutants | 85% of 30, 70% of 20 | sign-off's mutants check passes; by the locked testbench alone 24 of 30 (80.0%), which the check notes is what binds at a release; 26 of 30 (86.7%) with the extra testbench (tests/benches/frogmouth_extra_tb.sv), control 100% | sign-off mutants, R24 and CI run | check passes; 80% by the locked bench alone |
-| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,302 after cloning, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on R24's final netlist | met |
-| Flops behind a gate | (report) | 5,914 of 6,379 (92.7%): 5,386 functional, 493 MBIST, 35 TAP | own (gated-flops) | |
-| Utilization of the kept outline | 56% | 55.5% starting (release 1.1: 56.9%); 58.8% after the ECO rounds | own (check_floorplan); flow | met (outline kept) |
-| Setup, all modes, slow | 0 ns | +0.06556 ns (tap_tdo); registers +0.678 ns | sign-off slack; flow | met |
-| Hold, all modes | 0 ns | +0.047188 ns | sign-off slack | met |
-| Gate enables | 0 ns | setup +0.316 ns, hold +0.195 ns, every mode | flow, final | met |
-| Core skew, gated leaves counted | 0.6 ns | 0.522 ns slow, 0.246 ns fast | own (scripts/clock_skew.tcl) | met |
-| Clock slew at the registers | 150 ps at the typical corner | no register clock pin over, in every mode (R17: 2,921 of 6,380) | sign-off clocks | met |
-| Hold buffers | 10% of cell area | 1.69% | own (hold-buffers) | met |
-| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.55 mW (clock 12.05, sequential 3.91), 26.6% below release 1.1 | sign-off power | met (estimate: typical SRAM views) |
-| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW (clock 14.13, sequential 7.40, pads 206.71), 10.6% below release 1.1 | signoff/frogmouth_power_func.toml on R24's final database | met (estimate) |
-| IR drop at MBIST power | 1.6% | passes sign-off's ir check | sign-off ir | met |
-| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R24's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | pads met; two SRAMs turned, by the routing reports of R17 and R18 |
-| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R24's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset | own (make own-checks) | met |
-| Build time | `make signoff` under 6 hours | R25: 7,091 s (1 h 58 min) as one command in a clean clone, exit status 0; R26 and R27, side by side: 8,844 and 9,058 s | R25's to R27's logs | met |
-| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R26 and R27 (d9b98a7's flow): two different GDS files; R28 and D5 (8af186b): one sha256, 349dfc29..., and identical databases at every stage | runs/r26_r28_reproducible_gds.rst | met from 8af186b |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 (80%) by the locked testbench alone; control passes | sign-off mutants, R29 and CI run of ca038b2 | **missed**, on signoff/pending |
+| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,334 after cloning in R29, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on R29's final netlist | met |
+| Flops behind a gate | (report) | 5,914 of 6,389 (92.6%): 5,386 functional, 493 MBIST, 35 TAP; 1,334 gates after cloning | own (gated-flops), R29 | |
+| Utilization of the kept outline | 56% | 55.6% starting; 58.9% after the ECO rounds | own (check_floorplan); flow, R29 | met (outline kept) |
+| Setup, all modes, slow and fast | 0 ns | slow +0.072539 ns (tap_tdo); fast -0.015767 ns (stage1_port recovery) in R29; R30's final stage +0.073 / +0.008 ns | sign-off slack, R29; flow, R30 | **missed** in R29 |
+| Hold, all modes | 0 ns | +0.039862 ns | sign-off slack, R29 | met |
+| Gate enables | 0 ns | setup +0.566 ns, hold +0.214 ns, every mode | flow, R29 final | met |
+| Core skew, gated leaves counted | 0.6 ns | 0.405 ns slow, 0.178 ns fast (R28: 0.771 ns) | own (scripts/clock_skew.tcl), R29 | met |
+| Clock slew at the registers | 150 ps at the typical corner | no register clock pin over, in every mode | sign-off clocks, R29 | met |
+| Hold buffers | 10% of cell area | 1.61% | own (hold-buffers), R29 | met |
+| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.64 mW (clock 12.15, sequential 3.95), 26.6% below release 1.1 | sign-off power, R29 | met (estimate: typical SRAM views) |
+| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW, on R24's final database; not measured again on R29 | signoff/frogmouth_power_func.toml | met on R24 (estimate); not rechecked |
+| IR drop at MBIST power | 1.6% | 0.73% (8.7 mV) | sign-off ir, R29 | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R29's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout, R29 | met |
+| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R29's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks), R29 | met |
+| Build time | `make signoff` under 6 hours | R29: 7,503 s (2 h 5 min) as one command in a clean clone, beside other runs | R29's log | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R28 and D5 (8af186b): one sha256; R29 and a second build of 2f6fed1: byte-identical routed databases (their GDS were not compared, since the second went on at bf0850e) | runs/r26_r28_reproducible_gds.rst, runs/r29_rtl_repairs_layout.rst | met from 8af186b; not repeated whole for the repaired RTL |
+
+## RTL repairs
+
+Release 2.0's RTL carries four repairs of release 1.1's behaviour, made in
+one change (cc5e05e) and laid out by run R29. Each has a test that fails
+on the RTL before it; doc/interface.rst states the behaviour.
+
+| Fault | Repair | Test |
+|---|---|---|
+| A WAIT issued at the end of a DELAY ended at once, whatever rb_n and TWB said, and a DELAY after a WAIT was shortened (interface 3.6) | an issued WAIT or DELAY writes both timer flags (rtl/site_engine.sv) | tests/benches/wait_delay_tb.sv, runs busy_die, ready_die and delay_sweep |
+| An MBIST status capture soon after a request showed the old done or refused beside the new run's cleared fail bits and count (interface 7) | the core acknowledges each request once it is accepted, refused or ignored, and the TAP captures done and refused as 0 until the acknowledge arrives | tests/benches/mbist_status_tb.sv |
+| A START, or a PROGRAM, SKIP_MAP or LOG access, decided together with the MBIST accept was taken with it: the sequencer ran March data, and a read returned 0 with REFUSED clear (interface 5.4) | a request is pending for a cycle before the accept; from then on the register file refuses as while MBIST is set, a START taken before refuses the request, and the accept waits for an access in flight | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
+| rst_n cleared the registers that drive the SRAM inputs between clock edges, through separate reset trees, so a write in flight could land in another word (interface 4.1) | the core reset asserts on the second clk edge after rst_n falls, and every SRAM enable falls with it; the site pins and irq still go idle at once, the SPI hold registers have no reset, and the SPI request toggle follows the core reset | `make memory-reset` (tests/memory_reset/memory_reset.py): no SRAM input is driven through logic by a register that rst_n can clear between clock edges, and every SRAM enable is held low by the core reset; it reports 314 registers and 34 enables on the RTL before the repair |
+
+The sign-off configuration runs the three benches as extra benches, with
+the run reset_idle of wait_delay_tb, which checks that the site pins go
+idle and DQ is released within 1 ns of rst_n falling. `make memory-reset`
+runs in CI and with the own checks, and `make memory-reset-bad` must refuse
+its bad input.
 
 ## Release 1.0
 
@@ -170,7 +214,9 @@ CAM overflow flags as well as the fail-record condition (doc/interface.rst
 eco/irq_sources.patch changes a copy of the RTL and testbench, and
 eco/irq_sources.tcl patches release 1.0's final database, after which the
 flow's own ECO rounds, final stage and GDS run on the ECO's folder
-(build/eco1). Release 1.1 is release 1.0 plus ECO 1.
+(build/eco1). Release 1.1 is release 1.0 plus ECO 1. The patch and
+scripts in eco/ are kept as they run at 51eef25 and c05bf0e; HEAD's
+Makefile does not include eco/eco.mk, so neither `make` nor CI runs them.
 
 | Item | |
 |---|---|
@@ -283,15 +329,22 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off: the sign-off runs of R24 to R27 end
-  SIGNOFF OPEN on the pad-load row alone (below), as releases 1.0 and 1.1
-  do. R24 to R27 ran d9b98a7's flow; HEAD's flow is 8af186b, whose one
-  change is the order of nets' pins and of the balancing's removals, and
-  its run R28 is recorded in runs/r26_r28_reproducible_gds.rst. R28's
-  layout fails the own core skew check (0.771 ns over 0.600), so
-  `make signoff` at HEAD exits 2 on that layout, which every build of
-  HEAD now reproduces; the late registers' clock paths have not been read. The power figures rest on the kit's typical SRAM views and are
+* Release 2.0 is not signed off. R29's sign-off run failed on the recovery
+  miss above (-0.015767 ns at the fast corner); R30, with the fix, had not
+  finished its sign-off run, so no run of HEAD has a verdict yet. The pad
+  load (electrical) and the mutants check stay open on signoff/pending
+  whatever R30 gives. The views and manifest are R24's, from before the RTL
+  repairs. The power figures rest on the kit's typical SRAM views and are
   estimates.
+* The mutants check catches 25 of 30 with the extra testbenches (83.3%,
+  26 asked) and 24 of 30 (80%) with the locked testbench alone, which is
+  the figure that binds at a release; signoff/pending lists it. Survivor 19,
+  the BIST clock inverted at site 3's skip-map SRAM, was caught before the
+  rst_n repair only because the asynchronous reset stopped that SRAM one
+  access later in a stopped MBIST run; with the core reset on a clock edge
+  every SRAM stops at the same access, and March C- never reads two
+  different values in a row, so no testbench shows it
+  (runs/r29_rtl_repairs_layout.rst, section 5). The other four are below.
 * ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
   - `repair_antennas` destroys the wires of each net that it gives a
     diode, and the round routes those nets again whole. Over the program
@@ -312,10 +365,10 @@ Open:
   - The route stage's antenna repair now puts diodes only (1,479 in R23):
     jumpers live in the guides alone, and R20's detailed routes broke the
     rule on 116 nets against R23's 25 and R24's 34.
-* Mutants on the gated RTL: the locked testbench alone catches 24 of 30
-  (80%, bar 85%), which is the figure that binds at a release; with the
-  extra testbench 26 of 30 pass the bar. Three survivors appear masked (not
-  proved) by the gates being open in reset, and a FIFO's port A BIST write
+* Mutants on the gated RTL, before the RTL repairs: the locked testbench
+  alone caught 24 of 30 (80%, bar 85%), and with the extra testbench 26 of
+  30 passed the bar. Three survivors appear masked (not proved) by the
+  gates being open in reset, and a FIFO's port A BIST write
   enable inverted is caught by no run. With that enable inverted, each
   March read on port A carries both enables, and the kit's model takes it
   as a write of the expected word that it also drives out, so every compare
@@ -359,6 +412,20 @@ Open:
   clone found the lock, counted 28. Run in the working checkout at
   51eef25, `signoff run --only lock` passes for both configurations.
 
+Seen and left alone, each stated in doc/interface.rst:
+
+* A rst_n pulse that holds no rising clk edge does not reset the core,
+  while it does reset the SPI logic; section 4.1 asks for a pulse that
+  holds a rising edge.
+* A core reset in the two TCK edges before an MBIST status capture can
+  still show the old done beside fields that the reset cleared, since the
+  TAP has no signal of the core reset (section 7, and the crossing's reason
+  in signoff/frogmouth_chip.toml).
+* A set-block, set-page or DELAY 0 issued at the edge where a WAIT or DELAY
+  ends costs one idle bus cycle (sections 3.2 and 3.6); deciding the
+  timer's end a cycle earlier would lengthen a path that its compare
+  registers keep short.
+
 ## RTL freeze
 
 The RTL was frozen at commit c2b46e1, with the outline of run P6: core
@@ -380,12 +447,12 @@ package rumur.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SRAM inputs against the core reset (`make memory-reset memory-reset-bad`) |
 | `make signoff` | release 2.0 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
 | `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
-| `make own-checks` | utilization and outline, chain balance, shift and capture simulations, four-state reset simulation, gate-level MBIST with and without a stuck cell in each kind of SRAM, the clock-gate simulation on the RTL and the final netlist (`make clock-gates-sim`), the share of flops behind a gate (`make gated-flops`), core-domain skew and hold-buffer area |
+| `make own-checks` | utilization and outline, chain balance, shift and capture simulations, four-state reset simulation, gate-level MBIST with and without a stuck cell in each kind of SRAM, the clock-gate simulation on the RTL and the final netlist (`make clock-gates-sim`), the share of flops behind a gate (`make gated-flops`), core-domain skew, hold-buffer area and the SRAM inputs against the core reset (`make memory-reset`) |
 | `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse |
 | `make views views-check` | the hand-off views (GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode) in build/flow/views, each read back; `make views-check-bad` must refuse a missing Liberty |
 | `make manifest LAYOUT_RUN=NAME` | runs/release_1.0_manifest.txt, the sha256 of every view with the commit and the run (scripts/release_manifest.py); `make manifest-bad` must refuse a missing LEF |
@@ -403,7 +470,7 @@ and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
 repository are R13's. runs/routed.png is release 2.0's final database
-(run R24, written by `make routed-picture` on its build; the site 1 and
+(run R29, written by `make routed-picture` on its build; the site 1 and
 site 3 FIFO SRAMs, left and right in the third row from the top, face
 south), and runs/release_2.0_manifest.txt holds the checksums of release
 2.0's views, made by `make views views-check` and `make manifest
