@@ -169,8 +169,15 @@ the ECO rounds, the final stage and the GDS ran at bf0850e, then
 
 Its final stage read setup +0.073 ns slow and +0.008 ns fast, hold
 +0.043 ns, rst_n setup +0.457 ns, core skew 0.405 ns, 1.61% hold buffers
-and 58.9% utilization. Its sign-off run had not ended when this record was
-written; runs/runs.rst gives its result when it does.
+and 58.9% utilization. ``make signoff`` in that clone reused every stage
+and exited with status 0 after 3,015 s::
+
+    SIGNOFF OPEN frogmouth (not signed off): 26 passed; open: mutants,
+    electrical
+
+Slack passed 105 of 105 (setup +0.008044 ns, hold +0.04325 ns), power read
+92.64 mW (estimate), IR 0.73%, and every own check passed (core skew 0.405
+ns, hold buffers 1.61%). Its GDS sha256 begins de96bdc8.
 
 5. Mutants
 ==========

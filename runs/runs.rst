@@ -119,8 +119,8 @@ D6      ea6bf1c    final       +0.074 (ext)   0.00 (ext)    +0.030     0        
 E29     29aa050    final       +0.074 (ext)   0.00 (ext)    +0.032     0         n/a    716,790      r29_rtl_repairs_layout.rst
 R29     2f6fed1    sign-off    -0.016 (so,    0.00 (so)     +0.040 so  0         0      721,286      r29_rtl_repairs_layout.rst
                    (FAIL)      fast)
-R30     2f6fed1,   GDS         +0.073 (ext)   0.00 (ext)    +0.043     0         n/a    721,307      r29_rtl_repairs_layout.rst
-        bf0850e                +0.008 fast
+R30     2f6fed1,   sign-off    +0.008 (so)    0.00 (so)     +0.043 so  0         0      721,307      r29_rtl_repairs_layout.rst
+        bf0850e    (OPEN)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -156,8 +156,8 @@ figures and skew to the register; E29 is 29aa050's ECO rounds and final stage
 on D6's routed database. R29's slow-corner setup is +0.073 ns and its fast
 miss is stage1_port's recovery. R30 is a second clean clone of 2f6fed1, whose
 routed database equals R29's byte for byte, with the ECO rounds, final stage
-and GDS at bf0850e; its sign-off run was still going when this table was
-last written.
+and GDS at bf0850e, then ``make signoff`` on that build (OPEN on the pad
+load and the mutants check).
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

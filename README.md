@@ -20,7 +20,7 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | bf0850e (HEAD's flow and RTL) | **not signed off**: run R29 (2f6fed1) ended SIGNOFF FAIL on one recovery miss of 0.016 ns at the fast corner, with every own check passing; R30 (the fix, bf0850e) is built, its sign-off run not yet ended; views and manifest still from run R24 (the layout before the repairs) |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | bf0850e (HEAD's flow and RTL) | **not signed off**: run R30 ended SIGNOFF OPEN, 26 checks passed, open on the pad load and the mutants check (signoff/pending), every own check passing; views and manifest still from run R24 (the layout before the repairs) |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in) with four RTL repairs (section "RTL repairs" below),
@@ -108,8 +108,13 @@ and so did every own check, core skew at 0.405 ns. Commit bf0850e moves
 such a first stage off a shared delay cell in the ECO rounds. Run R30 ran
 it on R29's routes (a second clean build of 2f6fed1, whose routed database
 equals R29's): its final stage reads setup +0.073 ns slow and +0.008 ns
-fast and hold +0.043 ns; its sign-off run had not ended when this README
-was written (runs/r29_rtl_repairs_layout.rst).
+fast and hold +0.043 ns, and its `make signoff` exited with status 0:
+
+    SIGNOFF OPEN frogmouth (not signed off): 26 passed; open: mutants,
+    electrical
+
+with slack 105 of 105 (setup +0.008044 ns, hold +0.04325 ns), 92.64 mW
+and every own check passing, core skew 0.405 ns (runs/r29_rtl_repairs_layout.rst).
 
 The figures below are R29's unless another source is named: "sign-off" is
 its sign-off run, "flow" its final stage's report, "own" the project's
@@ -117,14 +122,14 @@ checks run by `make signoff` on its build.
 
 | Target | Limit | Release 2.0 | Source | State |
 |---|---|---|---|---|
-| Sign-off checks | pass | R29: 25 passed; slack failed on one recovery endpoint (-0.015767 ns, fast); mutants and electrical open on signoff/pending; crossings 22 of 22, equiv 6 of 6, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 102 of 105 | sign-off, R29 | **failed** (slack); R30 pending |
+| Sign-off checks | pass | R29: 25 passed; slack failed on one recovery endpoint (-0.015767 ns, fast); mutants and electrical open on signoff/pending; crossings 22 of 22, equiv 6 of 6, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 102 of 105 | sign-off, R29 | R30: 26 passed, slack 105 of 105; open (pad load, mutants) |
 | Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench, R29 | met |
 | Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage (CI run) | met |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 (80%) by the locked testbench alone; control passes | sign-off mutants, R29 and CI run of ca038b2 | **missed**, on signoff/pending |
 | Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,334 after cloning in R29, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on R29's final netlist | met |
 | Flops behind a gate | (report) | 5,914 of 6,389 (92.6%): 5,386 functional, 493 MBIST, 35 TAP; 1,334 gates after cloning | own (gated-flops), R29 | |
 | Utilization of the kept outline | 56% | 55.6% starting; 58.9% after the ECO rounds | own (check_floorplan); flow, R29 | met (outline kept) |
-| Setup, all modes, slow and fast | 0 ns | slow +0.072539 ns (tap_tdo); fast -0.015767 ns (stage1_port recovery) in R29; R30's final stage +0.073 / +0.008 ns | sign-off slack, R29; flow, R30 | **missed** in R29 |
+| Setup, all modes, slow and fast | 0 ns | slow +0.072539 ns (tap_tdo); fast -0.015767 ns (stage1_port recovery) in R29; R30: +0.008044 ns worst, every mode and corner | sign-off slack, R29 and R30 | met in R30 |
 | Hold, all modes | 0 ns | +0.039862 ns | sign-off slack, R29 | met |
 | Gate enables | 0 ns | setup +0.566 ns, hold +0.214 ns, every mode | flow, R29 final | met |
 | Core skew, gated leaves counted | 0.6 ns | 0.405 ns slow, 0.178 ns fast (R28: 0.771 ns) | own (scripts/clock_skew.tcl), R29 | met |
@@ -329,11 +334,11 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off. R29's sign-off run failed on the recovery
-  miss above (-0.015767 ns at the fast corner); R30, with the fix, had not
-  finished its sign-off run, so no run of HEAD has a verdict yet. The pad
-  load (electrical) and the mutants check stay open on signoff/pending
-  whatever R30 gives. The views and manifest are R24's, from before the RTL
+* Release 2.0 is not signed off. R30, the layout of HEAD's RTL and flow,
+  ends SIGNOFF OPEN on the pad load (electrical) and the mutants check,
+  both on signoff/pending. R30 ran its stages up to routing at 2f6fed1 (the
+  same inputs) and the rest at bf0850e, in one clone; no single clean
+  `make signoff` of bf0850e has been run. The views and manifest are R24's, from before the RTL
   repairs. The power figures rest on the kit's typical SRAM views and are
   estimates.
 * The mutants check catches 25 of 30 with the extra testbenches (83.3%,
