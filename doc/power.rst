@@ -452,6 +452,12 @@ the functional workload (clock 14.13, sequential 7.40, combinational 1.67,
 macro 6.09, pad 206.71), 10.6% below release 1.1. Both targets are met;
 both figures are estimates on the typical SRAM views.
 
+Release run R31 (runs/r31_release_2_0.rst), the layout of the repaired RTL,
+gave 92.64 mW at the MBIST workload (clock 12.15, sequential 3.95,
+combinational 0.83, macro 75.58, pad 0.12) and 236.02 mW at the functional
+one (clock 14.13, sequential 7.45, combinational 1.63, macro 6.09, pad
+206.72), again estimates, and both targets are met.
+
 8. Verification
 ===============
 

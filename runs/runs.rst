@@ -121,6 +121,10 @@ R29     2f6fed1    sign-off    -0.016 (so,    0.00 (so)     +0.040 so  0        
                    (FAIL)      fast)
 R30     2f6fed1,   sign-off    +0.008 (so)    0.00 (so)     +0.043 so  0         0      721,307      r29_rtl_repairs_layout.rst
         bf0850e    (OPEN)
+R31     9017217    sign-off    +0.008 (so)    0.00 (so)     +0.043 so  0         0      721,307      r31_release_2_0.rst
+                   (OPEN)
+D8      9017217    GDS         +0.008 (ext,   0.00 (ext)    +0.043     0         n/a    721,307      r31_release_2_0.rst
+                               fast)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -158,6 +162,9 @@ miss is stage1_port's recovery. R30 is a second clean clone of 2f6fed1, whose
 routed database equals R29's byte for byte, with the ECO rounds, final stage
 and GDS at bf0850e, then ``make signoff`` on that build (OPEN on the pad
 load and the mutants check).
+R31 is ``make signoff`` of 9017217 (bf0850e's RTL and flow) in a clean
+clone, and D8 the same commit's GDS in a second clone beside it; both wrote
+R30's final database and GDS byte for byte.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

@@ -11,7 +11,7 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.0, run R29](runs/routed.png)
+![Routed chip, release 2.0, run R31](runs/routed.png)
 
 The repository holds three releases of the same chip. Each is built by
 `make signoff` in a checkout of its commit, from an empty build folder.
@@ -20,11 +20,12 @@ The repository holds three releases of the same chip. Each is built by
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
-| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | bf0850e (HEAD's flow and RTL) | **not signed off**: run R30 ended SIGNOFF OPEN, 26 checks passed, open on the pad load and the mutants check (signoff/pending), every own check passing; views and manifest still from run R24 (the layout before the repairs) |
+| 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
-patch is folded in) with four RTL repairs (section "RTL repairs" below),
-and `make signoff` builds and signs off release 2.0.
+patch is folded in) with four RTL repairs (section "Tests beside the locked
+testbench" below),
+and `make signoff` builds release 2.0 and runs its sign-off.
 The open item of releases 1.0 and 1.1 is electrical: the specification's
 10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end
 of those pads' delay tables, and the kit has no such pad characterized
@@ -34,133 +35,89 @@ PASS.
 ## Release 2.0 (clock gating)
 
 Release 1.1 clocks every one of its 6,400 flops on every edge, in every
-mode. Release 2.0 puts 5,914 of them (92.7%) behind 271 clock gates of the
+mode. Release 2.0 puts 5,914 of its 6,389 flops (92.6%) behind 271 clock gates of the
 RTL (sg13g2_slgcp_1 through rtl/clock_gate.sv): bank gates on the conditions
 that were register enables, a functional stop that closes the datapath's
 clocks from an accepted MBIST run to the next core reset, and collar gates
 that run only during MBIST. The layout clones each gate by position into
-groups of at most 8 registers within 100 um, 1,302 gates in all, puts an
+groups of at most 8 registers within 100 um, 1,334 gates in all in R31, puts an
 sg13g2_buf_2 between each gate and its registers, and balances the gated
 and free groups after the tree and again on the global routes. The site 1
 and site 3 FIFO SRAMs face south, toward their control logic. doc/power.rst
 gives the plan, the power breakdown of release 1.1 and the gates, and
 doc/design_review.rst (section 4) its review.
 
-Runs L20 to L28, E20d to E20h, D1 to D5 and R17 to R28 led to the present flow
-(runs/l20_first_gated_layout.rst, runs/l21_gate_clones.rst,
-runs/r17_release_2_0.rst, runs/r18_r20_release_2_0.rst,
-runs/r22_r23_release_2_0.rst, runs/r26_r28_reproducible_gds.rst). Run R24 is `make signoff` in a clean clone
-with an empty build folder: commit 6976a41 up to its route stage, and
-d9b98a7 from its ECO stage on, after its second ECO round had stopped on
-an error of the round's own script (d9b98a7 changes only the ECO rounds,
-and make redid nothing before them). Its sign-off run ended:
-
-    SIGNOFF OPEN frogmouth (not signed off): 27 passed; open: electrical;
-    not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Electrical is open on the one row of signoff/pending, the pad load (65
-pins in each of its 15 mode and corner items, no internal pin), as in
-releases 1.0 and 1.1, so release 2.0 is **not signed off** either. Every
-own check of `make signoff` passed beside it. Run R25, `make signoff` of
-d9b98a7 as one command in a clean clone with an empty build folder, exited
-with status 0 after 7,091 s (1 h 58 min) with the same verdict, setup
-+0.065764 ns, hold +0.037803 ns, 92.57 mW and core skew 0.522 ns, and every
-own check passing.
-
-Runs R26 and R27, `make signoff` of 008604e (d9b98a7's flow) twice, each
-ended with the same verdict and every own check passing (setup +0.065764
-and +0.066407 ns, hold +0.046191 and +0.040791 ns, 92.56 and 92.57 mW), but
-their GDS files differed: from the clock tree on, the order of one leaf
-net's pins changed from run to run, because the tree balancing took its
-delay cells out in the order of their handles' addresses, and every routed
-database followed. Commit 8af186b takes them out by name, and every
-unrouted net's pins are put in name order after the tree and before each
-routing (flow/net_order.tcl). Run R28, `make signoff` of 8af186b, and run
-D5, the same stages from the stitched database in another clone beside it,
-then wrote byte-identical databases at every stage from the tree to the
-final one, and one GDS (sha256 349dfc29609440819083bdd5d11e58499063a2ae80a0179fd3d67fb2deae9fa8);
-runs/r26_r28_reproducible_gds.rst has the record. R28's final stage read
-setup +0.074 ns, hold +0.030 ns, gate enables +0.271 / +0.207 ns, no
-internal slew or capacitance miss, 58.8% utilization and 1.63% hold
-buffers. R28's sign-off run ended SIGNOFF OPEN on the pad-load row alone
-(setup +0.07385 ns, hold +0.030241 ns, 92.29 mW), but the own core skew
-check failed (slow spread 0.771 ns over 0.600, two registers at 3.30 and
-3.37 ns), so its `make signoff` exited with status 2. The first ECO round
-had made 12 clock buffers stronger; the wider cells were legalized aside
-and their clock nets routed again longer, with no balancing after the
-rounds (runs/r29_rtl_repairs_layout.rst, section 1). From 29aa050 the ECO
-rounds leave clock buffers as the route stage sized them, and on R28's
-routes that gave 0.507 ns (run E29).
-
-Run R29, `make signoff` of 2f6fed1 (the repaired RTL, section "RTL
-repairs", and 29aa050's ECO rounds), exited with status 2 after 7,503 s:
-
-    SIGNOFF FAIL frogmouth (not signed off): 25 passed; failed: slack;
-    open: mutants, electrical
-
-Slack failed on one endpoint alone, the recovery of the port reset
-synchronizer's first stage (u_core.u_reset.stage1_port) from rst_n at the
-fast corner, -0.015767 ns in the func, mbist and jtag modes: a delay cell
-that the route stage put on the rst_n tree for three SPI registers also fed
-it. Mutants and electrical are open on their rows of signoff/pending. Every
-other check passed, crossings, equivalence, LVS, DRC and clocks included,
-and so did every own check, core skew at 0.405 ns. Commit bf0850e moves
-such a first stage off a shared delay cell in the ECO rounds. Run R30 ran
-it on R29's routes (a second clean build of 2f6fed1, whose routed database
-equals R29's): its final stage reads setup +0.073 ns slow and +0.008 ns
-fast and hold +0.043 ns, and its `make signoff` exited with status 0:
+Release 2.0 is built by run R31, `make signoff` of 9017217 (the RTL and
+flow of bf0850e) as one command in a clean clone with an empty build
+folder. It exited with status 0 after 8,693 s (2 h 25 min):
 
     SIGNOFF OPEN frogmouth (not signed off): 26 passed; open: mutants,
-    electrical
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-with slack 105 of 105 (setup +0.008044 ns, hold +0.04325 ns), 92.64 mW
-and every own check passing, core skew 0.405 ns (runs/r29_rtl_repairs_layout.rst).
+Both open checks are held by their rows of signoff/pending: the pad load,
+as in releases 1.0 and 1.1, and the mutants check (25 of 30, 26 asked).
+Every own check of `make signoff` passed. Run D8 built the same commit in a
+second clean clone beside it, and both wrote one GDS (sha256
+de96bdc8a3ec0dd23ba1d071f8e8a6bea3245b17f3d8e374fbd0dda0433631c3), the same
+as run R30's. runs/r31_release_2_0.rst is the record. The runs that led to
+this flow are L20 to L28, E20d to E20h, D1 to D6, E29 and R17 to R30
+(runs/l20_first_gated_layout.rst, runs/l21_gate_clones.rst,
+runs/r17_release_2_0.rst, runs/r18_r20_release_2_0.rst,
+runs/r22_r23_release_2_0.rst, runs/r26_r28_reproducible_gds.rst,
+runs/r29_rtl_repairs_layout.rst).
 
-The figures below are R29's unless another source is named: "sign-off" is
+Release 2.0 is **not signed off**.
+
+| Item | |
+|---|---|
+| Commit | 9017217 for the build; later commits change only documents and run records |
+| Build | run R31, `make signoff` in a clean clone, 8,693 s; run D8, the same GDS in a second clone |
+| Verdict | SIGNOFF OPEN, 26 checks passed; open: mutants and electrical, held by signoff/pending |
+| Views | GDS, netlists with and without physical cells, LEF, Liberty and SPEF at three corners, one SDC per mode: `make views views-check views-check-bad` and `make manifest RELEASE=2.0 LAYOUT_RUN=R31` on R31's build; checksums in runs/release_2.0_manifest.txt (the clone's one uncommitted change was the runs/signoff.csv that the sign-off run writes) |
+
+The figures below are R31's unless another source is named: "sign-off" is
 its sign-off run, "flow" its final stage's report, "own" the project's
 checks run by `make signoff` on its build.
 
 | Target | Limit | Release 2.0 | Source | State |
 |---|---|---|---|---|
-| Sign-off checks | pass | R29: 25 passed; slack failed on one recovery endpoint (-0.015767 ns, fast); mutants and electrical open on signoff/pending; crossings 22 of 22, equiv 6 of 6, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, slack 102 of 105 | sign-off, R29 | R30: 26 passed, slack 105 of 105; open (pad load, mutants) |
-| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench, R29 | met |
-| Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage (CI run) | met |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 (80%) by the locked testbench alone; control passes | sign-off mutants, R29 and CI run of ca038b2 | **missed**, on signoff/pending |
-| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,334 after cloning in R29, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on R29's final netlist | met |
-| Flops behind a gate | (report) | 5,914 of 6,389 (92.6%): 5,386 functional, 493 MBIST, 35 TAP; 1,334 gates after cloning | own (gated-flops), R29 | |
-| Utilization of the kept outline | 56% | 55.6% starting; 58.9% after the ECO rounds | own (check_floorplan); flow, R29 | met (outline kept) |
-| Setup, all modes, slow and fast | 0 ns | slow +0.072539 ns (tap_tdo); fast -0.015767 ns (stage1_port recovery) in R29; R30: +0.008044 ns worst, every mode and corner | sign-off slack, R29 and R30 | met in R30 |
-| Hold, all modes | 0 ns | +0.039862 ns | sign-off slack, R29 | met |
-| Gate enables | 0 ns | setup +0.566 ns, hold +0.214 ns, every mode | flow, R29 final | met |
-| Core skew, gated leaves counted | 0.6 ns | 0.405 ns slow, 0.178 ns fast (R28: 0.771 ns) | own (scripts/clock_skew.tcl), R29 | met |
-| Clock slew at the registers | 150 ps at the typical corner | no register clock pin over, in every mode | sign-off clocks, R29 | met |
-| Hold buffers | 10% of cell area | 1.61% | own (hold-buffers), R29 | met |
-| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.64 mW (clock 12.15, sequential 3.95), 26.6% below release 1.1 | sign-off power, R29 | met (estimate: typical SRAM views) |
-| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW, on R24's final database; not measured again on R29 | signoff/frogmouth_power_func.toml | met on R24 (estimate); not rechecked |
-| IR drop at MBIST power | 1.6% | 0.73% (8.7 mV) | sign-off ir, R29 | met |
-| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R29's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout, R29 | met |
-| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on R29's final netlist: chains, scan shift, 64 capture patterns, MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks), R29 | met |
-| Build time | `make signoff` under 6 hours | R29: 7,503 s (2 h 5 min) as one command in a clean clone, beside other runs | R29's log | met |
-| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R28 and D5 (8af186b): one sha256; R29 and a second build of 2f6fed1: byte-identical routed databases (their GDS were not compared, since the second went on at bf0850e) | runs/r26_r28_reproducible_gds.rst, runs/r29_rtl_repairs_layout.rst | met from 8af186b; not repeated whole for the repaired RTL |
+| Sign-off checks | pass | 26 passed; mutants and electrical open on signoff/pending; slack 105 of 105, crossings 22 of 22, equiv 6 of 6, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55, gatesim 24 of 24 | sign-off | open (pad load, mutants) |
+| Bench on the gated RTL | 17 of 17 | 17 of 17, 200 MB/s, MBIST 10,249 cycles | sign-off bench | met |
+| Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 (80%) by the locked testbench alone; control 20 of 20 (19 of 20 by the locked testbench) | sign-off mutants | **missed**, on signoff/pending |
+| Clock gates | every gate closed where its unit is idle, open in shift | 271 gates of the RTL, 1,334 after cloning, each with a buffer; functional gates still during MBIST, collars still in function, every gate open in shift | own (clock-gates-sim) on the final netlist | met |
+| Flops behind a gate | (report) | 5,914 of 6,389 (92.6%): 5,386 functional, 493 MBIST, 35 TAP | own (gated-flops) | |
+| Utilization of the kept outline | 56% | 55.6% starting; 58.9% after the ECO rounds | own (check_floorplan); flow | met (outline kept) |
+| Setup, all modes, slow and fast | 0 ns | +0.008044 ns (fast); +0.072539 ns slow (tap_tdo) | sign-off slack | met |
+| Hold, all modes | 0 ns | +0.04325 ns | sign-off slack | met |
+| Gate enables | 0 ns | setup +0.573 ns, hold +0.214 ns, every mode | flow | met |
+| Core skew, gated leaves counted | 0.6 ns | 0.405 ns slow, 0.178 ns fast | own (scripts/clock_skew.tcl) | met |
+| Clock slew at the registers | 150 ps at the typical corner | no register clock pin over, in every mode | sign-off clocks | met |
+| Hold buffers | 10% of cell area | 1.61% | own (hold-buffers) | met |
+| Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.64 mW (clock 12.15, sequential 3.95), 26.6% below release 1.1 | sign-off power | met (estimate: typical SRAM views) |
+| Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW (pads 206.72) on D8's final database, byte-identical to R31's | signoff/frogmouth_power_func.toml | met (estimate) |
+| IR drop at MBIST power | 1.6% | 0.73% (8.7 mV) | sign-off ir | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R31's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | met |
+| Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on the final netlist: chains, scan shift, 64 capture patterns (404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks) | met |
+| Build time | `make signoff` under 6 hours | 8,693 s (2 h 25 min) as one command in a clean clone, beside run D8 | R31's log | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R31 and D8: byte-identical databases from the route stage on and one GDS; every view but the three SPEFs, whose header line *DATE differs, is identical too | runs/r31_release_2_0.rst | met |
 
-## RTL repairs
+## Tests beside the locked testbench
 
-Release 2.0's RTL carries four repairs of release 1.1's behaviour, made in
-one change (cc5e05e) and laid out by run R29. Each has a test that fails
-on the RTL before it; doc/interface.rst states the behaviour.
+Four rules of doc/interface.rst have tests of their own, which the locked
+testbench does not reach. The three benches run as extra benches of the
+sign-off configuration, and `make memory-reset` runs in CI and with the own
+checks (`make memory-reset-bad` must refuse its bad input). Each test failed
+on the RTL before commit cc5e05e, which made the four repairs
+(runs/r29_rtl_repairs_layout.rst, section 3).
 
-| Fault | Repair | Test |
-|---|---|---|
-| A WAIT issued at the end of a DELAY ended at once, whatever rb_n and TWB said, and a DELAY after a WAIT was shortened (interface 3.6) | an issued WAIT or DELAY writes both timer flags (rtl/site_engine.sv) | tests/benches/wait_delay_tb.sv, runs busy_die, ready_die and delay_sweep |
-| An MBIST status capture soon after a request showed the old done or refused beside the new run's cleared fail bits and count (interface 7) | the core acknowledges each request once it is accepted, refused or ignored, and the TAP captures done and refused as 0 until the acknowledge arrives | tests/benches/mbist_status_tb.sv |
-| A START, or a PROGRAM, SKIP_MAP or LOG access, decided together with the MBIST accept was taken with it: the sequencer ran March data, and a read returned 0 with REFUSED clear (interface 5.4) | a request is pending for a cycle before the accept; from then on the register file refuses as while MBIST is set, a START taken before refuses the request, and the accept waits for an access in flight | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
-| rst_n cleared the registers that drive the SRAM inputs between clock edges, through separate reset trees, so a write in flight could land in another word (interface 4.1) | the core reset asserts on the second clk edge after rst_n falls, and every SRAM enable falls with it; the site pins and irq still go idle at once, the SPI hold registers have no reset, and the SPI request toggle follows the core reset | `make memory-reset` (tests/memory_reset/memory_reset.py): no SRAM input is driven through logic by a register that rst_n can clear between clock edges, and every SRAM enable is held low by the core reset; it reports 314 registers and 34 enables on the RTL before the repair |
-
-The sign-off configuration runs the three benches as extra benches, with
-the run reset_idle of wait_delay_tb, which checks that the site pins go
-idle and DQ is released within 1 ns of rst_n falling. `make memory-reset`
-runs in CI and with the own checks, and `make memory-reset-bad` must refuse
-its bad input.
+| Rule | Test |
+|---|---|
+| A WAIT lasts until rb_n is high after TWB bus cycles, and a DELAY idles its count, in either order (3.6) | tests/benches/wait_delay_tb.sv, runs busy_die, ready_die and delay_sweep |
+| Every field of an MBIST status capture comes from one state of the run (7) | tests/benches/mbist_status_tb.sv |
+| START, or a PROGRAM, SKIP_MAP or LOG access, that meets the MBIST request has one of the two stated outcomes (5.4) | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
+| rst_n keeps the SRAM contents whatever cycle it falls in (4.1): the core reset asserts on a clk edge, every SRAM enable falls with it, and no SRAM input is driven through logic by a register that rst_n clears between edges | `make memory-reset` (tests/memory_reset/memory_reset.py) |
+| The site pins go idle and DQ is released within 1 ns of rst_n falling (4.1) | tests/benches/wait_delay_tb.sv, run reset_idle |
 
 ## Release 1.0
 
@@ -334,22 +291,26 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off. R30, the layout of HEAD's RTL and flow,
-  ends SIGNOFF OPEN on the pad load (electrical) and the mutants check,
-  both on signoff/pending. R30 ran its stages up to routing at 2f6fed1 (the
-  same inputs) and the rest at bf0850e, in one clone; no single clean
-  `make signoff` of bf0850e has been run. The views and manifest are R24's, from before the RTL
-  repairs. The power figures rest on the kit's typical SRAM views and are
-  estimates.
+* Release 2.0 is not signed off. R31, `make signoff` of HEAD's RTL and
+  flow in a clean clone, ends SIGNOFF OPEN on the pad load (electrical)
+  and the mutants check, both on signoff/pending. The power figures rest
+  on the kit's typical SRAM views and are estimates.
 * The mutants check catches 25 of 30 with the extra testbenches (83.3%,
   26 asked) and 24 of 30 (80%) with the locked testbench alone, which is
-  the figure that binds at a release; signoff/pending lists it. Survivor 19,
-  the BIST clock inverted at site 3's skip-map SRAM, was caught before the
-  rst_n repair only because the asynchronous reset stopped that SRAM one
-  access later in a stopped MBIST run; with the core reset on a clock edge
-  every SRAM stops at the same access, and March C- never reads two
-  different values in a row, so no testbench shows it
-  (runs/r29_rtl_repairs_layout.rst, section 5). The other four are below.
+  the figure that binds at a release; signoff/pending lists it. Survivors
+  19 and 25 change only the BIST pins of one SRAM. Survivor 19, the BIST
+  clock inverted at site 3's skip-map SRAM, was caught before the rst_n
+  repair only because the asynchronous reset stopped that SRAM one access
+  later in a stopped MBIST run; with the core reset on a clock edge every
+  SRAM stops at the same access, and March C- never reads two different
+  values in a row, so no testbench run shows it
+  (runs/r29_rtl_repairs_layout.rst, section 5). A checker bound into the
+  kit's SRAM models, holding each BIST clock pin to its functional clock
+  pin and each BIST access to exactly one of its write and read enables,
+  failed both 19 and 25 on the check's mutated design of the repaired RTL,
+  and passed every extra bench run without a mutant; it reaches inside the
+  design under test, which a testbench may not do, so it is not used.
+  Survivors 2, 8 and 11 are below.
 * ECO rounds, as seen in runs R20 to R24 (runs/r22_r23_release_2_0.rst):
   - `repair_antennas` destroys the wires of each net that it gives a
     diode, and the round routes those nets again whole. Over the program
@@ -370,18 +331,12 @@ Open:
   - The route stage's antenna repair now puts diodes only (1,479 in R23):
     jumpers live in the guides alone, and R20's detailed routes broke the
     rule on 116 nets against R23's 25 and R24's 34.
-* Mutants on the gated RTL, before the RTL repairs: the locked testbench
-  alone caught 24 of 30 (80%, bar 85%), and with the extra testbench 26 of
-  30 passed the bar. Three survivors appear masked (not proved) by the
-  gates being open in reset, and a FIFO's port A BIST write
-  enable inverted is caught by no run. With that enable inverted, each
-  March read on port A carries both enables, and the kit's model takes it
-  as a write of the expected word that it also drives out, so every compare
-  passes, and port B's pass tests the array again. A checker bound into the
-  kit's SRAM models, which held each port's BIST memory enable to exactly
-  one of its write and read enables, caught it (27 of 30 with the extra
-  testbench, all 17 runs passing without a mutant), but a testbench may not
-  reach inside the design under test, so it was taken out again.
+* Survivors 2, 8 and 11 of the mutants check (a FIFO level and a strobe
+  column without their reset, and a CAM gate enable's reset term stuck)
+  change no output as far as can be reasoned: the clock gates are open in
+  reset, so each register is loaded again from reset values, or it is
+  read only behind a valid bit, before any output uses it. The check's
+  proof stops undecided within its time, so they count as survivors.
 * The extra testbench's tccs run failed from some random starts because
   the testbench lowered spi_cs_n and rst_n together at power-up, so the SPI
   frame reset (rst_n high and spi_cs_n low) was low from time zero and a
@@ -475,11 +430,11 @@ and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
 repository are R13's. runs/routed.png is release 2.0's final database
-(run R29, written by `make routed-picture` on its build; the site 1 and
+(run R31, written by `make routed-picture` on its build; the site 1 and
 site 3 FIFO SRAMs, left and right in the third row from the top, face
 south), and runs/release_2.0_manifest.txt holds the checksums of release
 2.0's views, made by `make views views-check` and `make manifest
-RELEASE=2.0 LAYOUT_RUN=R24` on R24's build after its sign-off run (the
+RELEASE=2.0 LAYOUT_RUN=R31` on R31's build after its sign-off run (the
 clone's only change then was the runs/signoff.csv that the run had
 recorded). The present `make signoff` of release 1.1, which adds
 ECO 1, completed as one command from an empty build folder in run R15 (a
@@ -496,9 +451,10 @@ their checksums differ between two builds of the same layout; those of the
 netlists, the LEF, the Liberty views and the SDCs do not. From release 2.0
 the GDS is written without timestamps (flow/fill.py), and from 8af186b the
 routers get every net's pins in name order, so two builds of one commit
-give one GDS (runs R28 and D5, runs/r26_r28_reproducible_gds.rst). Builds
-of earlier commits of release 2.0 (R24 to R27) each gave a layout of its
-own.
+give one GDS (runs R28 and D5, runs/r26_r28_reproducible_gds.rst; R31 and
+D8, runs/r31_release_2_0.rst). The SPEFs still record the time they were
+written. Builds of earlier commits of release 2.0 (R24 to R27) each gave a
+layout of its own.
 
 The test command is `make ci`. `build/` holds every result and is not
 committed; each stage is redone only when the content of its inputs changes.
