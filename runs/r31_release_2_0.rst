@@ -89,3 +89,6 @@ The functional power is ``signoff run signoff/frogmouth_power_func.toml
   run passed without a mutant. A bench may not reach inside the design
   under test, so the checker is not used.
 * The pad load stays open on its row of signoff/pending.
+* The lock check is not applicable in a clone, which finds no lock beside
+  its folder. ``signoff run signoff/frogmouth.toml --only lock`` in the
+  working checkout at 46fbb54 passed 3 of 3.
