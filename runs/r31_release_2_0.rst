@@ -33,8 +33,9 @@ check of ``make signoff``::
 2. Reproducibility
 ==================
 
-Both builds wrote byte-identical databases from the routed one on, and
-the same GDS as R30, whose stages up to routing had run at 2f6fed1:
+Both builds wrote byte-identical databases at every stage, from synthesis
+to the final one, and the same GDS as R30, whose stages up to routing had
+run at 2f6fed1:
 
 ===================  ==================================  ===================
 File                 sha256 (first 20 hex digits)        Builds

@@ -100,7 +100,7 @@ checks run by `make signoff` on its build.
 | Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R31's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | met |
 | Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on the final netlist: chains, scan shift, 64 capture patterns (404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks) | met |
 | Build time | `make signoff` under 6 hours | 8,693 s (2 h 25 min) as one command in a clean clone, beside run D8 | R31's log | met |
-| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R31 and D8: byte-identical databases from the route stage on and one GDS; every view but the three SPEFs, whose header line *DATE differs, is identical too | runs/r31_release_2_0.rst | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R31 and D8: byte-identical databases at every stage and one GDS; every view but the three SPEFs, whose header line *DATE differs, is identical too | runs/r31_release_2_0.rst | met |
 
 ## Tests beside the locked testbench
 
