@@ -89,13 +89,18 @@ set crossing_delay 10.0
 
 # TCK is asynchronous to the core clock in every mode. The MBIST request, its
 # acknowledge and the running, done and refused flags cross through two-flop
-# synchronizers, and the fail bits and cycle count are held while the
-# captured done reads 1, so each crossing is bounded to one core cycle and its
-# hold is not checked.
+# synchronizers, the core reset reaches the TAP through a reset synchronizer,
+# and the fail bits and cycle count are held while the captured done reads 1,
+# so each crossing is bounded to one core cycle and its hold is not checked.
 set_max_delay  $crossing_delay -ignore_clock_latency -from [get_clocks tap_tck] -to [get_clocks clk]
 set_max_delay  $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tap_tck]
+
+# In shift, rst_n bypasses the core's synchronizer and reaches the TAP's copy
+# of the core reset, whose release is taken again through two TCK flops. The
+# bound is the board's 10 ns after a clk edge plus one core cycle.
+set_max_delay  [expr {10.0 + $crossing_delay}] -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tap_tck]
 
 # tap_trst_n has no clock at the board, which releases it with TMS high, so
 # the TAP stays in Test-Logic-Reset whichever TCK edge first sees the release.

@@ -671,9 +671,9 @@ acknowledged at once. From the TCK edge that loads the request up to and
 including the second rising TCK edge after the acknowledge, or the third when
 the TAP's synchronizer misses its first sample, the register captures done and
 refused as 0. A capture therefore never shows done or refused from before the
-request beside fields that the request has cleared. A core reset is not
-signalled to the TAP, so a capture in the two TCK edges after the core reset
-asserts can still show done or refused from before it beside cleared fields.
+request beside fields that the request has cleared. The core reset clears
+running, done and refused in the register at its assertion, with the fields
+beside them.
 
 The instruction, the test-mode bit and the request are loaded on the rising
 TCK edge that leaves Update-IR or Update-DR, half a TCK period after the

@@ -718,6 +718,7 @@ module frogmouth_core
     .tdo_oe        (tap_tdo_oe),
     .test_mode     (test_mode),
     .mbist_request (mbist_request),
+    .core_rst_n    (mbist_rst_n),
     .mbist_ack     (mbist_request_ack),
     .mbist_running (mbist_running),
     .mbist_done    (mbist_done),

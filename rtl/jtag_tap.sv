@@ -15,7 +15,8 @@ module jtag_tap
   output logic        test_mode,
   output logic        mbist_request,
 
-  // MBIST status from the core domain
+  // MBIST controller's copy of the core reset, and its status
+  input  logic        core_rst_n,
   input  logic        mbist_ack,
   input  logic        mbist_running,
   input  logic        mbist_done,
@@ -56,6 +57,8 @@ module jtag_tap
   logic        select_mbist;
   logic        long_register;
 
+  logic        core_rst_tck_n;
+  logic        status_rst_n;
   logic        ack_sync;
   logic        request_pending;
   logic        running_sync;
@@ -151,6 +154,19 @@ module jtag_tap
   // MBIST status from the clk domain
   // ==========================================================================
 
+  // The core reset clears the controller's flags, fail bits and cycle count
+  // together, and clears the flags' synchronizers here at the same
+  // assertion, so that no capture shows a flag from before the reset beside
+  // cleared fields. Their release is taken through two TCK flops.
+  sync_cell u_core_rst_sync (
+    .clk      (tck),
+    .rst_n    (core_rst_n),
+    .async_in (1'b1),
+    .sync_out (core_rst_tck_n)
+  );
+
+  assign status_rst_n = trst_n & core_rst_tck_n;
+
   sync_cell u_ack_sync (
     .clk      (tck),
     .rst_n    (trst_n),
@@ -160,21 +176,21 @@ module jtag_tap
 
   sync_cell u_running_sync (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (status_rst_n),
     .async_in (mbist_running),
     .sync_out (running_sync)
   );
 
   sync_cell u_done_sync (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (status_rst_n),
     .async_in (mbist_done),
     .sync_out (done_sync)
   );
 
   sync_cell u_refused_sync (
     .clk      (tck),
-    .rst_n    (trst_n),
+    .rst_n    (status_rst_n),
     .async_in (mbist_refused),
     .sync_out (refused_sync)
   );

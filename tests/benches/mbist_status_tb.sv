@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mbist_status_tb.sv  MBIST status captures around a request
+// mbist_status_tb.sv  MBIST status captures around a request and a core reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -527,6 +527,128 @@ module mbist_status_tb;
   endtask
 
   // ==========================================================================
+  // Core reset against a status capture
+  // ==========================================================================
+
+  // rst_n falls after_edge ns after a clk edge (2 to 10 ns, integration 2.2)
+  // and lead ns before the capture edge of a status scan, the third rising
+  // TCK edge of scan_to_update. The core reset asserts at the second clk edge
+  // after the fall, so within the last two TCK edges before the capture. The
+  // capture must show the state before the reset or the cleared state. The
+  // scan writes the request bit as 1, as last written, and rst_n stays low.
+  typedef struct {
+    real lead;
+    real after_edge;
+  } reset_timing_t;
+
+  task automatic scan_against_reset(reset_timing_t timing, string where,
+                                    output logic [31:0] captured);
+    real wait_time;
+    real capture_time;
+    capture_time = 5.0 * tck_half;
+    wait_time = timing.after_edge - capture_time + timing.lead;
+    while (wait_time < 0.0)
+      wait_time += period_ns;
+    while (wait_time >= period_ns)
+      wait_time -= period_ns;
+    @(posedge clk);
+    #(wait_time);
+    fork
+      scan_to_update(1'b1, where, captured);
+      begin
+        #(capture_time - timing.lead);
+        rst_n = 1'b0;
+      end
+    join
+    tap_steps(1'b0, 1);
+    note($sformatf("%s: rst_n falls %0.1f ns after a clk edge and %0.1f ns before the capture: %08Xh",
+                   where, timing.after_edge, timing.lead, captured));
+  endtask
+
+  task automatic release_reset(string where);
+    logic [31:0] value;
+    @(posedge clk);
+    #3.0;
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+    mbist_status(1'b0, where, value);
+    if (value != 32'h0)
+      fail(where, $sformatf("status %08Xh after the core reset, expected 00000000h", value));
+  endtask
+
+  localparam int FINISHED_LEADS = 12;
+  localparam int RUNNING_LEADS  = 3;
+  localparam int REFUSED_LEADS  = 2;
+
+  reset_timing_t finished_timing [FINISHED_LEADS] = '{
+    '{20.4, 9.5}, '{21.9, 2.5}, '{29.9, 6.0}, '{31.8, 4.0}, '{43.4, 7.5}, '{44.7, 3.0},
+    '{57.8, 8.5}, '{63.9, 5.0}, '{74.2, 2.0}, '{92.8, 9.0}, '{101.0, 5.5}, '{109.5, 7.0}
+  };
+
+  reset_timing_t running_timing [RUNNING_LEADS] = '{
+    '{24.5, 3.5}, '{61.2, 8.0}, '{98.7, 5.0}
+  };
+
+  reset_timing_t refused_reset_timing [REFUSED_LEADS] = '{
+    '{26.3, 4.5}, '{88.1, 7.5}
+  };
+
+  task automatic test_reset_capture();
+    logic [31:0] value;
+    logic [31:0] captured;
+    string       where;
+
+    power_up();
+    mbist_status(1'b0, "reset", value);
+    if (value != 32'h0)
+      fail("reset", $sformatf("status %08Xh after the core reset", value));
+
+    // A held refusal: refused alone, or the cleared state
+    for (int i = 0; i < REFUSED_LEADS; i++) begin
+      where = $sformatf("refused %0d", i);
+      if (i > 0)
+        release_reset(where);
+      write_instruction(0, setgen(3'd7, 16'(IDLE_TURNS)));
+      write_instruction(1, IDLE_LOOP);
+      write_instruction(2, HALT);
+      spi_write(REG_CONTROL, CONTROL_START);
+      mbist_status(1'b1, where, value);
+      mbist_status(1'b1, where, value);
+      if (value != 32'h4)
+        fail(where, $sformatf("status %08Xh after the refusal, expected 00000004h", value));
+      scan_against_reset(refused_reset_timing[i], where, captured);
+      if (captured != 32'h4 && captured != 32'h0)
+        fail(where, $sformatf("capture %08Xh as the core reset asserts, expected 00000004h or 00000000h",
+                              captured));
+    end
+
+    // A finished run: its result, or the cleared state
+    for (int i = 0; i < FINISHED_LEADS; i++) begin
+      where = $sformatf("finished %0d", i);
+      release_reset(where);
+      mbist_status(1'b1, where, value);
+      wait_run_end(where);
+      scan_against_reset(finished_timing[i], where, captured);
+      if (captured != {RUN_CYCLES, 16'h0002} && captured != 32'h0)
+        fail(where, $sformatf("capture %08Xh as the core reset asserts, expected %04X0002h or 00000000h",
+                              captured, RUN_CYCLES));
+    end
+
+    // A run in progress: running with its count so far, or the cleared state
+    for (int i = 0; i < RUNNING_LEADS; i++) begin
+      where = $sformatf("running %0d", i);
+      release_reset(where);
+      mbist_status(1'b1, where, value);
+      #(40.0e3);
+      scan_against_reset(running_timing[i], where, captured);
+      if (captured != 32'h0 && (captured[15:0] != 16'h0001 || captured[31:16] < 16'd3000))
+        fail(where, $sformatf("capture %08Xh as the core reset asserts in a run, %s",
+                              captured, "expected running with a count over 3000, or 00000000h"));
+    end
+    release_reset("end");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -551,6 +673,8 @@ module mbist_status_tb;
     #1.0;
     if (name == "status")
       test_status();
+    else if (name == "reset_capture")
+      test_reset_capture();
     else
       fail("main", {"unknown test ", name});
     repeat (10) @(posedge clk);

@@ -377,10 +377,6 @@ Seen and left alone, each stated in doc/interface.rst:
 * A rst_n pulse that holds no rising clk edge does not reset the core,
   while it does reset the SPI logic; section 4.1 asks for a pulse that
   holds a rising edge.
-* A core reset in the two TCK edges before an MBIST status capture can
-  still show the old done beside fields that the reset cleared, since the
-  TAP has no signal of the core reset (section 7, and the crossing's reason
-  in signoff/frogmouth_chip.toml).
 * A set-block, set-page or DELAY 0 issued at the edge where a WAIT or DELAY
   ends costs one idle bus cycle (sections 3.2 and 3.6); deciding the
   timer's end a cycle earlier would lengthen a path that its compare
