@@ -191,9 +191,10 @@ Code    Name      Action at the site
 7       DELAY     field bus cycles of idle, counted at the site port
 ======  ========  ================================================================
 
-Set-block and set-page take no bus cycle of their own. A site executes one a
-core cycle and issues the next bus operation in the first bus cycle after the
-last of them, so a run of n costs n/2 idle bus cycles. The figure is rounded
+Set-block, set-page and DELAY 0 operations take no bus cycle of their own. A
+site executes one a core cycle and issues the next bus operation in the first
+bus cycle after the last of a run of them, so a run of n costs n/2 idle bus
+cycles. The figure is rounded
 down when the run starts in the first core cycle of a bus cycle (none for one,
 one for two or three) and rounded up when it starts in the second. A run
 starts in the second core cycle after a WAIT or DELAY, and after a bus
@@ -284,8 +285,8 @@ TWB+1 bus cycles. If it has not ended after TIMEOUT bus cycles (0 acts as 1),
 the site logs a TIMEOUT record and discards every operation up to the next
 set-block operation, as in a skipped block (3.4), so that a dead die never
 holds the chip. A DELAY operation idles the port for its field's count of bus
-cycles (0 takes none, except right after a WAIT or DELAY, where it costs one
-bus cycle as a set-block does, 3.2).
+cycles (0 takes none of its own and counts in a run of set-block and set-page
+operations, 3.2).
 
 3.7 Failing-column CAM
 ----------------------

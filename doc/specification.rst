@@ -60,9 +60,9 @@ to one bus operation a core cycle. An operation passes the broadcast register
 at the die centre and one input stage per site, each placed beside its site.
 A site consumes at most one bus operation per bus cycle of two core cycles, so
 the broadcast runs ahead of the sites and the catch-up FIFOs absorb the
-difference. Set-block and set-page operations take no bus cycle of their own,
-but a run of them can cost idle bus cycles (interface specification, section
-3.2).
+difference. Set-block, set-page and DELAY 0 operations take no bus cycle of
+their own, but a run of them can cost idle bus cycles (interface
+specification, section 3.2).
 
 2.2 Cycle budget to the site port
 ---------------------------------
