@@ -162,6 +162,13 @@ modes  = ["func", "capture", "mbist", "jtag"]
 reason = "the MBIST controller's copy of the core reset clears the TAP's reset synchronizer at its assertion, and with it the running, done and refused synchronizers. The synchronizer's D is tied high, so its release reaches those synchronizers through two TCK flops"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_tap.u_core_rst_sync*"]
+modes  = ["shift"]
+reason = "in shift rst_n bypasses the core's synchronizer and reaches the TAP's reset synchronizer, which takes its release through two TCK flops"
+
+[[crossing]]
 scheme = "other"
 from   = ["tap_trst_n"]
 reason = "the board releases tap_trst_n with TMS high, so the TAP stays in Test-Logic-Reset whichever TCK edge first sees the release"
