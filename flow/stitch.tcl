@@ -254,8 +254,11 @@ foreach {site arc_pair} {0 {2 3} 1 {0 1} 2 {6 7} 3 {4 5}} {
 # band is added where needed so that the last ends nearer the output pad.
 # Bands are about sqrt(3 A / n) deep for n flops in an area A, the strip width
 # that gives the shortest expected walk through scattered points. SCK and core
-# flops are walked as two segments, and the order of the two with the shorter
-# wire is kept, so a chain crosses domains at most once.
+# flops are walked as two segments, core first, so a chain crosses domains at
+# most once. The input pad is timed against clk, and the kit's scan flops
+# check SCD whatever SCE holds, so in function an SCK flop at the head would
+# take a pad input through the 10 ns clk-to-SCK bound. At the tail the output
+# mux, held by case analysis, stops the path from the last flop.
 set core_box [list [expr {[$core xMin] / double($um)}] [expr {[$core yMin] / double($um)}] \
                    [expr {[$core xMax] / double($um)}] [expr {[$core yMax] / double($um)}]]
 
@@ -323,21 +326,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set core_part [lsearch -all -inline -index 1 $chain_flops($chain) clk]
   set sck_part  [lsearch -all -inline -index 1 $chain_flops($chain) spi_sck]
 
-  set best {}
-  foreach segments [list [list $sck_part $core_part] [list $core_part $sck_part]] {
-    lassign $segments head tail
-    set head [walk $head $site $from $to]
-    set turn $from
-    if {[llength $head]} {
-      set turn [lindex [side_frame $site [lrange [lindex $head end] 2 3]] 0]
-    }
-    set order  [concat $head [walk $tail $site $turn $to]]
-    set length [wire_length $in_at($chain) $order $out_at($chain)]
-    if {$best eq "" || $length < $best} {
-      set best $length
-      set chain_order($chain) $order
-    }
+  set head [walk $core_part $site $from $to]
+  set turn $from
+  if {[llength $head]} {
+    set turn [lindex [side_frame $site [lrange [lindex $head end] 2 3]] 0]
   }
+  set chain_order($chain) [concat $head [walk $sck_part $site $turn $to]]
+  set best [wire_length $in_at($chain) $chain_order($chain) $out_at($chain)]
   set by_name   [lsort -index 0 [lmap flop $chain_flops($chain) {lreplace $flop 0 0 [[lindex $flop 0] getName]}]]
   set unordered [wire_length $in_at($chain) $by_name $out_at($chain)]
   puts [format "stitch: chain %d  %4d flops (%d on spi_sck)  %8.0f um in placement order, %8.0f um by name" \

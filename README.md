@@ -104,17 +104,19 @@ checks run by `make signoff` on its build.
 
 ## Tests beside the locked testbench
 
-Four rules of doc/interface.rst have tests of their own, which the locked
-testbench does not reach. The three benches run as extra benches of the
-sign-off configuration, and `make memory-reset` runs in CI and with the own
-checks (`make memory-reset-bad` must refuse its bad input). Each test failed
-on the RTL before commit cc5e05e, which made the four repairs
-(runs/r29_rtl_repairs_layout.rst, section 3).
+The rules below of doc/interface.rst have tests of their own, which the
+locked testbench does not reach. The three benches run as extra benches of
+the sign-off configuration, and `make memory-reset` runs in CI and with the
+own checks (`make memory-reset-bad` must refuse its bad input). Each test
+failed on the RTL before the repair that it covers: commit cc5e05e made four
+(runs/r29_rtl_repairs_layout.rst, section 3), and commit 27a40d6 the status
+capture as the core reset asserts, whose run reset_capture failed 27 checks
+on the RTL before it (runs/r32_release_2_1.rst).
 
 | Rule | Test |
 |---|---|
 | A WAIT lasts until rb_n is high after TWB bus cycles, and a DELAY idles its count, in either order (3.6) | tests/benches/wait_delay_tb.sv, runs busy_die, ready_die and delay_sweep |
-| Every field of an MBIST status capture comes from one state of the run (7) | tests/benches/mbist_status_tb.sv |
+| Every field of an MBIST status capture comes from one state of the run, around a request and as the core reset asserts (7) | tests/benches/mbist_status_tb.sv, runs status and reset_capture |
 | START, or a PROGRAM, SKIP_MAP or LOG access, that meets the MBIST request has one of the two stated outcomes (5.4) | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
 | rst_n keeps the SRAM contents whatever cycle it falls in (4.1): the core reset asserts on a clk edge, every SRAM enable falls with it, and no SRAM input is driven through logic by a register that rst_n clears between edges | `make memory-reset` (tests/memory_reset/memory_reset.py) |
 | The site pins go idle and DQ is released within 1 ns of rst_n falling (4.1) | tests/benches/wait_delay_tb.sv, run reset_idle |
