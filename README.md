@@ -111,7 +111,7 @@ own checks (`make memory-reset-bad` must refuse its bad input). Each test
 failed on the RTL before the repair that it covers: commit cc5e05e made four
 (runs/r29_rtl_repairs_layout.rst, section 3), and commit 27a40d6 the status
 capture as the core reset asserts, whose run reset_capture failed 27 checks
-on the RTL before it (runs/r32_release_2_1.rst).
+on the RTL before it (runs/r33_release_2_1.rst).
 
 | Rule | Test |
 |---|---|
