@@ -165,6 +165,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/net_order
 	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(ECO_CLOCK_SLEW) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/net_order.tcl flow/hold_cells.tcl flow/electrical.tcl \
+                         flow/reset_window.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
 	  $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \

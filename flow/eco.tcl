@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/net_order.tcl
+source $::env(FLOW_DIR)/reset_window.tcl
 
 # Each round runs in a session of its own on a saved database and the SPEFs
 # extracted from it, since extraction in the session would drop the router's
@@ -82,69 +83,6 @@ if {$antenna_nets > 0} {
 # from 0.052 to 0.189 pF, and with no balancing after the rounds its
 # registers' clock came 0.25 ns later and core skew rose from 0.51 to 0.77 ns.
 
-# The reset synchronizers' first stages take rst_n in a window that the
-# tree's latency sets (cts_repair.tcl checks it), and meet it with the pad's
-# buffers alone, so a delay cell that hold repair put on the rst_n tree must
-# not lengthen their path. A first stage behind such cells is moved up to the
-# first net that no hold cell drives, and a hold cell left without a load is
-# removed. In run R29 one route-stage cell, there for the removal of three
-# SPI registers in shift mode, also fed stage1_port and left its recovery at
-# the fast corner at -0.016 ns. In run R33 a cell of the tree stage's hold
-# repair stood ahead of the route stage's cells, and with only the nearer
-# cell passed, stage1_port's recovery read -0.066 ns and stage1's setup
-# -0.083 ns at the fast corner.
-proc hold_cell_driver {net} {
-  if {$net eq "NULL" || [$net isSpecial]} {
-    return "NULL"
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(eco_)?hold} [[$driver getInst] getName]]} {
-    return "NULL"
-  }
-  return [$driver getInst]
-}
-
-set reset_nets [dict create]
-set left_nets  [dict create]
-foreach pin [get_pins -quiet {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}] {
-  set iterm  [sta::sta_to_db_pin $pin]
-  set net    [$iterm getNet]
-  set source $net
-  while {[set cell [hold_cell_driver $source]] ne "NULL"} {
-    set source [[$cell findITerm A] getNet]
-  }
-  if {$source eq $net} {
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $source
-  dict set left_nets [$net getName] 1
-  dict set reset_nets [$source getName] $source
-  puts "eco: round $round, [get_full_name $pin] moved from [$net getName] to [$source getName]"
-}
-dict for {name unused} $left_nets {
-  set net [$block findNet $name]
-  while {$net ne "NULL"} {
-    set cell [hold_cell_driver $net]
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$cell eq "NULL" || $loads > 0} {
-      dict set reset_nets [$net getName] $net
-      break
-    }
-    set input [[$cell findITerm A] getNet]
-    puts "eco: round $round, [$cell getName] has no load left and is removed"
-    dict unset reset_nets [$net getName]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 # Setup by sizing and buffering, then slew and capacitance on the extracted
 # wires (electrical.tcl), then hold by delay cells, in every scene. Pin
 # swaps and clones change a net's pins on a cell whose master stays the
@@ -167,6 +105,8 @@ lassign [repair_electrical $::env(ECO_BUFFER_CELL) $round] resized buffered
 puts "eco: round $round, $resized drivers resized and $buffered buffers inserted for slew and capacitance"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
+
+set reset_nets [fix_reset_window $round]
 
 set changed {}
 set locked  {}
