@@ -272,8 +272,13 @@ routed-picture: $(FLOW_BUILD)/final.def
 # Skew and hold-buffer checks
 # ==============================================================================
 
+# The core reset synchronizer's first stage may be clocked from higher in the
+# tree for the rst_n window (flow/reset_window.tcl), and is left out of the
+# spread.
+SKEW_OFFSET ?= u_core.u_reset.stage1$$*
+
 clock-skew: $(CHECK_DIR)/final.odb
-	SKEW_DB=$< SKEW_LIMIT=$(SKEW_LIMIT) \
+	SKEW_DB=$< SKEW_LIMIT=$(SKEW_LIMIT) SKEW_OFFSET='$(SKEW_OFFSET)' \
 	  $(OPENROAD) scripts/clock_skew.tcl | tee $(CHECK_DIR)/reports/clock_skew.txt
 
 # One register clocked 0.8 ns late by added delay cells must be refused.

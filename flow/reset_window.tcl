@@ -12,11 +12,18 @@
 # fast corner, where the bare path had +0.27 and +0.19 ns. After the round's
 # hold repair, each first stage is taken off every delay cell ahead of it,
 # back to the first net that no hold or window cell drives, and each chain
-# of up to two of the delay cells is tried there in turn; the chain whose
-# worse slack over setup, hold, recovery and removal in every scene is the
-# best stays. New wires read as bare pins in this session, so the choice is
-# checked by the next round's extraction. A chain of window cells alone that
-# meets every check there is left as it is.
+# of up to two of the delay cells is tried there in turn, with the register
+# clocked from its clock net or from one of the four nets above it in the
+# tree. The pair whose worst slack over setup, hold, recovery and removal
+# into the pin and out of the register, in every scene, is the best stays.
+# A delay cell is about twice as slow at the slow corner as at the fast one
+# and the tree's latency 2.7 times, so an earlier clock opens the window
+# more than a delay cell does: on R33's routed database, stage1 clocked
+# three levels up with no delay cell read +0.107 ns of slow hold and +0.060
+# ns of fast setup, where its best delay cell at the leaf left +0.009 ns.
+# New wires read as bare pins in this session, so the choice is checked by
+# the next round's extraction. A first stage behind window cells alone, or
+# none, whose worst slack there is not negative, is left as it is.
 proc window_cell_driver {net} {
   if {$net eq "NULL" || [$net isSpecial]} {
     return "NULL"
@@ -28,15 +35,42 @@ proc window_cell_driver {net} {
   return [$driver getInst]
 }
 
-proc window_slack {pin_name} {
+proc window_slack {pin_name clock_name} {
   set worst 1e9
   foreach type {max min} {
-    set slack [worst_slack -path_delay $type -to [get_pins $pin_name]]
-    if {$slack ne "none"} {
-      set worst [expr {min($worst, $slack)}]
+    foreach ends [list [list -to [get_pins $pin_name]] [list -from [get_pins $clock_name]]] {
+      set slack [worst_slack -path_delay $type {*}$ends]
+      if {$slack ne "none"} {
+        set worst [expr {min($worst, $slack)}]
+      }
     }
   }
   return $worst
+}
+
+# Clock nets from the one at the register up through the tree's buffers
+proc window_taps {clock_name levels} {
+  set net  [[sta::sta_to_db_pin [get_pins $clock_name]] getNet]
+  set taps [list [$net getName]]
+  while {[llength $taps] <= $levels} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk(buf|dly)} [[$driver getInst] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    lappend taps [$net getName]
+  }
+  return $taps
+}
+
+proc window_tap {clock_name net_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $clock_name]]
+  $iterm disconnect
+  $iterm connect [[ord::get_db_block] findNet $net_name]
 }
 
 # Puts the chain of masters between the net and the pin; returns the cells
@@ -101,8 +135,10 @@ proc fix_reset_window {round} {
       lappend cells [[$cell getMaster] getName]
       set source [[$cell findITerm A] getNet]
     }
-    set before_slack [window_slack $pin_name]
-    if {$kept && [llength $cells] > 0 && $before_slack >= 0.0} {
+    set clock_name [regsub {/[^/]+$} $pin_name /CLK]
+    set clock_net  [[[sta::sta_to_db_pin [get_pins $clock_name]] getNet] getName]
+    set before_slack [window_slack $pin_name $clock_name]
+    if {$kept && $before_slack >= 0.0} {
       continue
     }
     set left [$net getName]
@@ -132,20 +168,30 @@ proc fix_reset_window {round} {
     }
     set best_slack -1e9
     set best_chain {}
-    foreach chain $window_chains {
-      set made  [window_chain $pin_name $source_name $chain trial_window_]
-      set slack [window_slack $pin_name]
-      window_unchain $pin_name $source_name $made
-      if {$slack > $best_slack} {
-        set best_slack $slack
-        set best_chain $chain
+    set best_tap   $clock_net
+    foreach tap [window_taps $clock_name 4] {
+      window_tap $clock_name $tap
+      foreach chain $window_chains {
+        set made  [window_chain $pin_name $source_name $chain trial_window_]
+        set slack [window_slack $pin_name $clock_name]
+        window_unchain $pin_name $source_name $made
+        if {$slack > $best_slack} {
+          set best_slack $slack
+          set best_chain $chain
+          set best_tap   $tap
+        }
       }
     }
+    window_tap $clock_name $best_tap
     window_chain $pin_name $source_name $best_chain reset_window_${round}_${index}_
     dict set reset_nets $source_name [$block findNet $source_name]
+    if {$best_tap ne $clock_net} {
+      dict set reset_nets $clock_net [$block findNet $clock_net]
+      dict set reset_nets $best_tap [$block findNet $best_tap]
+    }
     incr index
-    puts [format "eco: round %d, %s behind {%s} on %s, worst slack %.3f ns (was %.3f ns behind {%s})" \
-            $round $pin_name $best_chain $source_name $best_slack $before_slack $cells]
+    puts [format "eco: round %d, %s behind {%s} on %s, clocked from %s, worst slack %.3f ns (was %.3f ns behind {%s}, clocked from %s)" \
+            $round $pin_name $best_chain $source_name $best_tap $best_slack $before_slack $cells $clock_net]
   }
   return $reset_nets
 }
