@@ -165,7 +165,6 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/net_order
 	  $(ECO_SETUP_MARGIN) $(ECO_DELAY_CELLS) $(ECO_CLOCK_SLEW) $(RCX_RULES) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/net_order.tcl flow/hold_cells.tcl flow/electrical.tcl \
-                         flow/reset_window.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
 	  $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
@@ -272,13 +271,8 @@ routed-picture: $(FLOW_BUILD)/final.def
 # Skew and hold-buffer checks
 # ==============================================================================
 
-# The core reset synchronizer's first stage may be clocked from higher in the
-# tree for the rst_n window (flow/reset_window.tcl), and is left out of the
-# spread.
-SKEW_OFFSET ?= u_core.u_reset.stage1$$*
-
 clock-skew: $(CHECK_DIR)/final.odb
-	SKEW_DB=$< SKEW_LIMIT=$(SKEW_LIMIT) SKEW_OFFSET='$(SKEW_OFFSET)' \
+	SKEW_DB=$< SKEW_LIMIT=$(SKEW_LIMIT) \
 	  $(OPENROAD) scripts/clock_skew.tcl | tee $(CHECK_DIR)/reports/clock_skew.txt
 
 # One register clocked 0.8 ns late by added delay cells must be refused.

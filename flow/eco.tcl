@@ -7,7 +7,6 @@ source $::env(FLOW_DIR)/figures.tcl
 source $::env(FLOW_DIR)/hold_cells.tcl
 source $::env(FLOW_DIR)/routing.tcl
 source $::env(FLOW_DIR)/net_order.tcl
-source $::env(FLOW_DIR)/reset_window.tcl
 
 # Each round runs in a session of its own on a saved database and the SPEFs
 # extracted from it, since extraction in the session would drop the router's
@@ -83,6 +82,40 @@ if {$antenna_nets > 0} {
 # from 0.052 to 0.189 pF, and with no balancing after the rounds its
 # registers' clock came 0.25 ns later and core skew rose from 0.51 to 0.77 ns.
 
+# The reset synchronizers' first stages take rst_n in a window that the
+# tree's latency sets (cts_repair.tcl checks it), so a delay cell that the
+# route stage put on the rst_n tree for other loads must not lengthen their
+# path. A first stage behind such a shared cell is moved to the cell's
+# input. In run R29 one cell, there for the removal of three SPI registers
+# in shift mode, also fed stage1_port and left its recovery at the fast
+# corner at -0.016 ns. A cell that serves first stages alone stays.
+set reset_nets [dict create]
+set first_stages [get_pins -quiet {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]
+set first_stage_names [lmap pin $first_stages {get_full_name $pin}]
+foreach pin $first_stages {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set net    [$iterm getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match eco_hold_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set others 0
+  foreach load [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    if {[get_full_name $load] ni $first_stage_names} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    continue
+  }
+  set source [[[$driver getInst] findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $source
+  dict set reset_nets [$net getName] $net
+  dict set reset_nets [$source getName] $source
+  puts "eco: round $round, [get_full_name $pin] moved from [$net getName] to [$source getName]"
+}
+
 # Setup by sizing and buffering, then slew and capacitance on the extracted
 # wires (electrical.tcl), then hold by delay cells, in every scene. Pin
 # swaps and clones change a net's pins on a cell whose master stays the
@@ -105,8 +138,6 @@ lassign [repair_electrical $::env(ECO_BUFFER_CELL) $round] resized buffered
 puts "eco: round $round, $resized drivers resized and $buffered buffers inserted for slew and capacitance"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
 insert_hold_cells $round
-
-set reset_nets [fix_reset_window $round]
 
 set changed {}
 set locked  {}
