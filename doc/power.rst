@@ -458,6 +458,12 @@ combinational 0.83, macro 75.58, pad 0.12) and 236.02 mW at the functional
 one (clock 14.13, sequential 7.45, combinational 1.63, macro 6.09, pad
 206.72), again estimates, and both targets are met.
 
+Run R35 (runs/r33_release_2_1.rst), the layout of release 2.1's RTL, gave
+92.89 mW at the MBIST workload (clock 12.43, sequential 3.94,
+combinational 0.81, macro 75.58, pad 0.12) and 236.32 mW at the functional
+one (clock 14.45, sequential 7.47, combinational 1.62, macro 6.09, pad
+206.69), estimates, and both targets are met.
+
 8. Verification
 ===============
 

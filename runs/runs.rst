@@ -125,6 +125,22 @@ R31     9017217    sign-off    +0.008 (so)    0.00 (so)     +0.043 so  0        
                    (OPEN)
 D8      9017217    GDS         +0.008 (ext,   0.00 (ext)    +0.043     0         n/a    721,307      r31_release_2_0.rst
                                fast)
+R32     13554be    route       -11.3 (CTS,    n/a           n/a        131       n/a    n/a          r33_release_2_1.rst
+                   (stopped)   SCD)
+D9      13554be    route       -11.3 (CTS,    n/a           n/a        131       n/a    n/a          r33_release_2_1.rst
+                   (stopped)   SCD)
+R33     4261d83    final       -0.083 (ext,   n/a           +0.047     0         n/a    726,832      r33_release_2_1.rst
+                               fast)
+D10     4261d83    final       -0.083 (ext,   n/a           +0.047     0         n/a    726,832      r33_release_2_1.rst
+                               fast)
+E34a    b91b9e9    ECO         -0.295 (ext,   n/a           +0.047     0         n/a    n/a          r33_release_2_1.rst
+                   (stopped)   fast)
+E34b    16c2a28    ECO         -0.029 (ext,   n/a           +0.047     0         n/a    n/a          r33_release_2_1.rst
+                   (stopped)   fast)
+R34     1cdb334    ECO         -0.224 (ext,   n/a           +0.047     0         n/a    n/a          r33_release_2_1.rst
+                   (crash)     fast)
+R35     0829273    sign-off    -0.083 (so,    n/a           +0.047 so  0         0      726,832      r33_release_2_1.rst
+                   (FAIL)      fast)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -165,6 +181,15 @@ load and the mutants check).
 R31 is ``make signoff`` of 9017217 (bf0850e's RTL and flow) in a clean
 clone, and D8 the same commit's GDS in a second clone beside it; both wrote
 R30's final database and GDS byte for byte.
+R32 and D9 (``make signoff`` and ``make gds`` of 13554be in clean clones)
+stopped in their route stage on 131 global-routing overflows, behind a
+scan chain that began on an SCK flop; R33 and D10 (4261d83) wrote one routed
+database and were stopped at their final stage, which missed setup at the
+fast corner on the reset synchronizer's first stages.
+E34a, E34b and R34 ran R33's routed database through changes of the ECO
+rounds that were taken back at 0829273; their figures are the last round
+start's. R35 is ``make signoff`` of 0829273 on D10's databases, equal to
+R33's, in D10's clone.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

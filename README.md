@@ -11,21 +11,23 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.0, run R31](runs/routed.png)
+![Routed chip, release 2.1 RTL, run R35 (the layout of R33 and D10), which misses fast-corner setup on the reset synchronizer](runs/routed.png)
 
-The repository holds three releases of the same chip. Each is built by
-`make signoff` in a checkout of its commit, from an empty build folder.
+The repository holds three releases of the same chip and the repaired RTL
+of a fourth. Each is built by `make signoff` in a checkout of its commit,
+from an empty build folder.
 
 | Release | Content | Commit | State |
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
 | 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
+| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 0829273 (RTL 27a40d6, flow 4261d83) | **not released, not signed off**: run R35 misses setup and recovery at the fast corner on the reset synchronizer's first stages (on signoff/pending), besides release 2.0's open pad load and mutants |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
-patch is folded in) with four RTL repairs (section "Tests beside the locked
-testbench" below),
-and `make signoff` builds release 2.0 and runs its sign-off.
+patch is folded in) with five RTL repairs (section "Tests beside the locked
+testbench" below), and `make signoff` builds release 2.1 and runs its
+sign-off (section "Release 2.1" below).
 The open item of releases 1.0 and 1.1 is electrical: the specification's
 10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end
 of those pads' delay tables, and the kit has no such pad characterized
@@ -70,7 +72,7 @@ Release 2.0 is **not signed off**.
 
 | Item | |
 |---|---|
-| Commit | 9017217 for the build; later commits change only documents and run records |
+| Commit | 9017217 for the build; later commits up to b4c4ccd change only documents and run records |
 | Build | run R31, `make signoff` in a clean clone, 8,693 s; run D8, the same GDS in a second clone |
 | Verdict | SIGNOFF OPEN, 26 checks passed; open: mutants and electrical, held by signoff/pending |
 | Views | GDS, netlists with and without physical cells, LEF, Liberty and SPEF at three corners, one SDC per mode: `make views views-check views-check-bad` and `make manifest RELEASE=2.0 LAYOUT_RUN=R31` on R31's build; checksums in runs/release_2.0_manifest.txt (the clone's one uncommitted change was the runs/signoff.csv that the sign-off run writes) |
@@ -101,6 +103,73 @@ checks run by `make signoff` on its build.
 | Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on the final netlist: chains, scan shift, 64 capture patterns (404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks) | met |
 | Build time | `make signoff` under 6 hours | 8,693 s (2 h 25 min) as one command in a clean clone, beside run D8 | R31's log | met |
 | Reproducible GDS | a rebuild's GDS has the first build's sha256 | R31 and D8: byte-identical databases at every stage and one GDS; every view but the three SPEFs, whose header line *DATE differs, is identical too | runs/r31_release_2_0.rst | met |
+
+## Release 2.1 (MBIST status at a core reset)
+
+Release 2.1 changes one thing in release 2.0's RTL: the core reset clears
+the TAP's synchronizers of the MBIST running, done and refused flags as it
+asserts, and a two-flop synchronizer on TCK releases them (commit 27a40d6;
+doc/interface.rst section 7, doc/specification.rst section 4). A status
+capture that meets the core reset's assertion shows the state before the
+reset or the cleared state, where it could show done 1 beside cleared fail
+bits and count. The run reset_capture of tests/benches/mbist_status_tb.sv
+failed 27 checks on the RTL before the repair and passes on it. The new
+crossing is listed in signoff/frogmouth_chip.toml, and constraints/common.sdc
+bounds rst_n into the TAP's reset synchronizer, which it reaches in shift.
+
+Its layout needed a flow change, and meets timing only with another that
+is not yet found (runs/r33_release_2_1.rst):
+
+* The scan stitch walks each chain's core flops before its SCK flops
+  (4261d83). With the order chosen by wire length, chain 3 began on an SCK
+  flop, whose scan input the kit times whatever the scan enable holds, and
+  runs R32 and D9 stopped in routing after -11.3 ns on that path.
+* The core reset synchronizer's first stages sample rst_n in a window that
+  binds hold at the slow corner and setup at the fast one. After R33's ECO
+  rounds, stage1's setup reads -0.083 ns and stage1_port's recovery
+  -0.066 ns at the fast corner, behind the delay cells that hold repair
+  gave them; release 2.0's R31 met the same window by +0.008 ns. Three
+  changes of the ECO rounds (b91b9e9, 16c2a28, 1cdb334) chose the first
+  stages' delay cells and clock tap from estimates that the next round's
+  extraction did not bear out, and the third stopped in a crash of
+  repair_timing; HEAD's flow is 4261d83's again (0829273). The tree gives
+  the first stages 3.0 ns of clock latency at the slow corner, where
+  doc/specification.rst section 4 allows about 2.5 ns, and the next attempt
+  belongs in the tree stage.
+
+Release 2.1 is **not signed off** and not released. Run R35, `make
+signoff` of 0829273 on the layout of R33 and D10 (runs/r33_release_2_1.rst,
+section 5), ended SIGNOFF FAIL: 25 passed; failed: slack; open: mutants and electrical (make exit status 2 after 3,118 s; every own check passed). Slack failed on six items, each one path:
+stage1's setup (-0.082863 ns) and stage1_port's recovery (-0.065699 ns) at
+the fast corner in func, mbist and jtag. Electrical (the pad load) and
+mutants were open on their rows of signoff/pending, as in release 2.0.
+After four attempts the two slack misses went on signoff/pending too, with
+their cause and the next attempt. No views or manifest were made for 2.1.
+
+The figures below are R35's unless another source is named: "sign-off" is
+its sign-off run, "flow" R33's final stage, "own" the project's checks run
+by `make signoff` on R35's build. Power rests on the kit's typical SRAM
+views and is an estimate.
+
+| Target | Limit | Release 2.1 | Source | State |
+|---|---|---|---|---|
+| Sign-off checks | pass | 25 passed; slack failed on 6 of 105 items; mutants and electrical open on signoff/pending; crossings 24 of 24, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, LVS 26 of 26, DRC 3 of 3, clocks 55 of 55 | sign-off | **missed**: slack (on signoff/pending), pad load, mutants |
+| Bench on the RTL | 17 of 17 | 17 of 17 | sign-off bench | met |
+| Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 by the locked testbench alone; control 20 of 20 (19 of 20 by the locked testbench) | sign-off mutants | **missed**, on signoff/pending |
+| Setup, all modes, slow and fast | 0 ns | -0.082863 ns (fast, rst_n to stage1 D); +0.087125 ns slow | sign-off slack | **missed**, on signoff/pending |
+| Recovery and removal | 0 ns | -0.065699 ns (fast, rst_n to stage1_port RESET_B) | sign-off slack | **missed**, on signoff/pending |
+| Hold, all modes | 0 ns | +0.047483 ns | sign-off slack | met |
+| Utilization of the kept outline | 56% | 59.0% after the ECO rounds | flow | met (outline kept) |
+| Core skew, gated leaves counted | 0.6 ns | 0.542 ns slow, 0.264 ns fast | own (scripts/clock_skew.tcl) | met |
+| Hold buffers | 10% of cell area | 1.63% | own (hold-buffers) | met |
+| Power at MBIST | at most 113 mW | 92.89 mW (clock 12.43, sequential 3.94), 26.4% below release 1.1's 126.13 mW | sign-off power | met (estimate) |
+| Power, functional | at most 237.6 mW | 236.32 mW (clock 14.45, pads 206.69) on R35's final database | signoff/frogmouth_power_func.toml | met (estimate) |
+| IR drop at MBIST power | 1.6% | 0.73% (8.75 mV) | sign-off ir | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R35's final database: every pad row as release 2.0's; chain 3's lockup latch moved | make pinout | met |
+| Own checks on the final netlist | pass | every check passes on the final netlist: chains, scan shift and capture, MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, gated flops, SRAM inputs against the core reset | own (make own-checks) | met |
+| Build time | `make signoff` under 6 hours | not measured for 2.1: no clean run went from an empty folder to the sign-off's end; the stages of R33 up to the final database took 5,453 s (1 h 31 min) beside D10 | R33's log | not measured |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R33 and D10 wrote one final database (sha256 9da3692074237564...); neither wrote its GDS, and R35's GDS has no second build | runs/r33_release_2_1.rst | not shown for 2.1 |
 
 ## Tests beside the locked testbench
 
@@ -293,10 +362,14 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.0 is not signed off. R31, `make signoff` of HEAD's RTL and
-  flow in a clean clone, ends SIGNOFF OPEN on the pad load (electrical)
-  and the mutants check, both on signoff/pending. The power figures rest
-  on the kit's typical SRAM views and are estimates.
+* Release 2.1 has no layout that meets timing: R35 reads -0.082863 ns of
+  setup and -0.065699 ns of recovery at the fast corner on rst_n into the
+  reset synchronizer's first stages, on signoff/pending with the four
+  attempts and the next (section "Release 2.1").
+* Release 2.0 is not signed off. R31, `make signoff` of 9017217 in a
+  clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
+  mutants check, both on signoff/pending. The power figures rest on the
+  kit's typical SRAM views and are estimates.
 * The mutants check catches 25 of 30 with the extra testbenches (83.3%,
   26 asked) and 24 of 30 (80%) with the locked testbench alone, which is
   the figure that binds at a release; signoff/pending lists it. Survivors
@@ -406,7 +479,7 @@ package rumur.
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SRAM inputs against the core reset (`make memory-reset memory-reset-bad`) |
-| `make signoff` | release 2.0 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
+| `make signoff` | release 2.1 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
 | `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
@@ -427,10 +500,11 @@ build folder in runs R12 (a clean clone of 4446b00, 10,549 s on 8 threads)
 and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
-repository are R13's. runs/routed.png is release 2.0's final database
-(run R31, written by `make routed-picture` on its build; the site 1 and
-site 3 FIFO SRAMs, left and right in the third row from the top, face
-south), and runs/release_2.0_manifest.txt holds the checksums of release
+repository are R13's. runs/routed.png is run R35's final database (the
+layout of release 2.1's RTL built by R33 and D10, written by `make
+routed-picture` on R35's build; the site 1 and site 3 FIFO SRAMs, left
+and right in the third row from the top, face south), doc/pinout.rst was
+written from the same database, and runs/release_2.0_manifest.txt holds the checksums of release
 2.0's views, made by `make views views-check` and `make manifest
 RELEASE=2.0 LAYOUT_RUN=R31` on R31's build after its sign-off run (the
 clone's only change then was the runs/signoff.csv that the run had
