@@ -153,11 +153,15 @@ The release of ``rst_n`` decides which core edges are bus-cycle edges, so it is
 timed as an ordinary single-cycle input with the site pins' budget. The pin
 electronics change ``rst_n`` between 2 and 10 ns after a bus edge, so it is
 stable from 10 ns after one bus edge until 2 ns after the next core edge. The
-first flop of each synchronizer must sample inside that window, at a clock
-latency L from the pad with roughly 1.2 ns < L < 2.5 ns at the slow and fast
-corners. The setup and hold checks on the core synchronizer's first flop, and
-the recovery and removal checks on the port synchronizer's, prove it without
-an exception.
+first flop of each synchronizer must sample inside that window: the path
+from the pad must be longer than the flop's clock latency less about 2 ns at
+the slow corner, and shorter than that latency less the clock uncertainty
+and setup time at the fast one. The pad's receiver falls several times
+slower than it rises, so both first flops sit beside the ``rst_n`` pad and
+take it through a NAND and a NOR gate with their inputs tied, which delay a
+rising input about three times as much as a falling one. The setup and hold
+checks on the core synchronizer's first flop, and the recovery and removal
+checks on the port synchronizer's, prove it without an exception.
 
 5. Modes
 ========

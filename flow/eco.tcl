@@ -73,7 +73,9 @@ global_route -start_incremental
 set antenna_nets [check_antennas -report_file $reports/${output}_antennas_before.txt]
 puts "eco: round $round, $antenna_nets nets break antenna rules"
 if {$antenna_nets > 0} {
+  set closed_nets [open_closed_nets]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  close_nets $closed_nets
 }
 
 # Clock buffers keep the size that the route stage gave them. A stronger
@@ -246,6 +248,7 @@ foreach net [crooked_nets] {
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set dbu [$block getDbUnitsPerMicron]
 set sink_diodes 0
+set closed_nets [open_closed_nets]
 dict for {name net} $nets {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -277,6 +280,7 @@ dict for {name net} $nets {
     incr sink_diodes
   }
 }
+close_nets $closed_nets
 puts "eco: round $round, $sink_diodes diodes beside the gates of long nets routed again"
 
 # Only the new and resized cells move: the others are locked while the
@@ -392,7 +396,9 @@ for {set pass 1} {$violations == 0 && $pass <= $::env(ECO_ANTENNA_PASSES)} {incr
   if {$antenna_nets == 0} {
     break
   }
+  set closed_nets [open_closed_nets]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  close_nets $closed_nets
   check_placement -verbose
   global_connect
   file delete -force $reports/${output}_drc.rpt

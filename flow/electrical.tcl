@@ -129,6 +129,11 @@ proc repair_electrical {buffer_cell round} {
     set driver [lindex $drivers 0]
     set inst   [$driver instance]
     set iname  [get_full_name $inst]
+    # The reset synchronizer's rst_n chain is closed to repairs (cts_repair.tcl)
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      puts "electrical: net $name is closed to repairs and is left"
+      continue
+    }
     set master [get_property $inst ref_name]
     set fixed 0
     # A register keeps its size and gets a buffer: the kit's larger flops

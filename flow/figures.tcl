@@ -112,8 +112,9 @@ proc stage_report {stage} {
   lappend figures "DQ input setup, slow"     "[worst_slack -scenes slow -path_delay max -from [get_ports site*_dq*] -to $received] ns"
   lappend figures "DQ input hold, fast"      "[worst_slack -scenes fast -path_delay min -from [get_ports site*_dq*] -to $received] ns"
   lappend figures "site output setup, slow"  "[worst_slack -scenes slow -path_delay max -to [get_ports {site*_dq* site*_ce_n site*_cle site*_ale site*_we_n site*_re_n}]] ns"
-  lappend figures "rst_n setup, slow"        "[worst_slack -scenes slow -path_delay max -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] ns"
-  lappend figures "rst_n hold, fast"         "[worst_slack -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] ns"
+  # rst_n binds hold at the slow corner and setup at the fast one
+  lappend figures "rst_n setup, fast"        "[worst_slack -scenes fast -path_delay max -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] ns"
+  lappend figures "rst_n hold, slow"         "[worst_slack -scenes slow -path_delay min -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}]] ns"
   lappend figures "TDO setup, slow"          "[worst_slack -scenes slow -path_delay max -to [get_ports tap_tdo]] ns"
   lappend figures "irq setup, slow"          "[worst_slack -scenes slow -path_delay max -to [get_ports irq]] ns"
   # Clock gate enables, in every mode
@@ -179,6 +180,8 @@ proc stage_report {stage} {
   foreach target [list [get_ports tap_tdo] [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}] [get_pins u_core.u_site1.u_port.received*/D]] {
     report_checks -scenes slow -path_delay max -to $target -format full_clock_expanded >> $paths
   }
-  report_checks -scenes fast -path_delay min -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}] \
-    -format full_clock_expanded >> $paths
+  foreach {scene check} {fast max slow min} {
+    report_checks -scenes $scene -path_delay $check -from [get_ports rst_n] -to [get_pins {u_core.u_reset.stage1*/D u_core.u_reset.stage1*/RESET_B}] \
+      -format full_clock_expanded >> $paths
+  }
 }

@@ -20,8 +20,8 @@ proc corner_scenes {corner} {
   }
 }
 
-proc pin_setup_slack {pin} {
-  set path [lindex [find_timing_paths -to $pin -scenes [corner_scenes slow] -path_delay max \
+proc pin_setup_slack {pin corner} {
+  set path [lindex [find_timing_paths -to $pin -scenes [corner_scenes $corner] -path_delay max \
                       -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path eq ""} {
     return 1e9
@@ -42,8 +42,10 @@ proc instance_masters {} {
 # alone, in any mode, where repair_timing, which sizes its buffers at the fast corner,
 # leaves it. Each pin that misses at either corner gets a delay cell of its
 # own ahead of it, the shortest that covers the miss with 0.02 ns to spare,
-# provided the pin's setup slack at the slow corner keeps the margin. Pins
-# of one net that miss share their cell. Returns the number of cells.
+# provided the pin's setup slack at each corner, less the cell's delay
+# there, keeps the margin: rst_n into the reset synchronizer's first stages
+# binds setup at the fast corner (run R35). Pins of one net that miss share
+# their cell. Returns the number of cells.
 proc insert_hold_cells {round} {
   global hold_margin setup_margin delay_cells
   set misses [dict create]
@@ -69,6 +71,10 @@ proc insert_hold_cells {round} {
       puts "eco: $name is a port and is left to the report"
       continue
     }
+    if {[[$iterm getNet] isDoNotTouch]} {
+      puts "eco: [[$iterm getNet] getName] is closed to repairs and is left to the report"
+      continue
+    }
     set net [[$iterm getNet] getName]
     dict lappend by_net $net [dict get $pins $name]
     foreach scene {slow fast} {
@@ -85,9 +91,11 @@ proc insert_hold_cells {round} {
   dict for {net loads} $by_net {
     set need_slow [dict get $by_net_need $net slow]
     set need_fast [dict get $by_net_need $net fast]
-    set setup 1e9
+    set setup_slow 1e9
+    set setup_fast 1e9
     foreach pin $loads {
-      set setup [expr {min($setup, [pin_setup_slack $pin])}]
+      set setup_slow [expr {min($setup_slow, [pin_setup_slack $pin slow])}]
+      set setup_fast [expr {min($setup_fast, [pin_setup_slack $pin fast])}]
     }
     foreach cell $delay_cells {
       lassign $cell chosen slow fast
@@ -95,9 +103,10 @@ proc insert_hold_cells {round} {
         break
       }
     }
-    if {$setup - $slow < $setup_margin} {
-      puts [format "eco: left %s, setup would break (hold need %.3f / %.3f ns, setup %.3f ns)" \
-              $net $need_slow $need_fast $setup]
+    set setup [expr {min($setup_slow - $slow, $setup_fast - $fast)}]
+    if {$setup < $setup_margin} {
+      puts [format "eco: left %s, setup would break (hold need %.3f / %.3f ns, setup %.3f / %.3f ns)" \
+              $net $need_slow $need_fast $setup_slow $setup_fast]
       continue
     }
     set box [[sta::sta_to_db_pin [lindex $loads 0]] getBBox]
@@ -105,8 +114,8 @@ proc insert_hold_cells {round} {
     insert_buffer -buffer_cell $chosen -net [get_nets $net] -load_pins $loads \
       -location [list [expr {double([$box xMin]) / $um}] [expr {double([$box yMin]) / $um}]] \
       -buffer_name $name -net_name ${name}_net
-    puts [format "eco: %s %s on %s for %d pins, need %.3f / %.3f ns, setup %.3f ns" $name $chosen \
-            $net [llength $loads] $need_slow $need_fast $setup]
+    puts [format "eco: %s %s on %s for %d pins, need %.3f / %.3f ns, setup %.3f / %.3f ns" $name $chosen \
+            $net [llength $loads] $need_slow $need_fast $setup_slow $setup_fast]
     incr count
   }
   return $count

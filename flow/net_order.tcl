@@ -24,11 +24,23 @@ proc sort_net_pins {net} {
   if {$sorted eq [$net getITerms]} {
     return 0
   }
+  # Cells and nets closed to repairs (the rst_n chain of cts_repair.tcl)
+  # refuse a disconnection, so they are opened for the sort alone
+  set closed {}
+  foreach object [concat [list $net] [lmap iterm $sorted {$iterm getInst}]] {
+    if {[$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend closed $object
+    }
+  }
   foreach iterm $sorted {
     $iterm disconnect
   }
   foreach iterm [lreverse $sorted] {
     $iterm connect $net
+  }
+  foreach object $closed {
+    $object setDoNotTouch 1
   }
   if {$sorted ne [$net getITerms]} {
     error "the pins of [$net getName] did not take their sorted order"

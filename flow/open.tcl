@@ -130,3 +130,22 @@ proc check_supply_pins {} {
     error "$open_pins supply pins are unconnected"
   }
 }
+
+# Nets closed to repairs (the rst_n chain of cts_repair.tcl) refuse new
+# pins (ODB-0373). A diode changes no logic, so the antenna steps open them
+# for their run and close them again.
+proc open_closed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc close_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}

@@ -62,6 +62,85 @@ place_fixed [lindex $flops 1] $gap_right 1
 place_fixed $inverter $left 0
 
 # ==============================================================================
+# Reset synchronizer first stages beside the rst_n pad
+# ==============================================================================
+
+# rst_n changes 2 to 10 ns after a clk edge, so its path into the reset
+# synchronizer's first stages must take longer than the tree's latency less
+# about 2 ns at the slow corner (hold) and less than the latency less the
+# uncertainty and setup time at the fast corner. The tree's latency grows
+# 2.7 times from the fast corner to the slow one, cells about 2.1 times, and
+# a wire hardly at all. Placed among the SPI logic, 2.3 mm of wire from the
+# pad (run R35), the path could not meet both. Both stages are therefore
+# fixed side by side in the free row nearest the pad's core pin, where the
+# clock tree stage gives them a short branch of their own (cts_repair.tcl).
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core[./]u_reset[./]stage1(_port)?\$} [$inst getName]]
+      && [regexp {^sg13g2_s?dfrbpq_} [[$inst getMaster] getName]]} {
+    lappend first_stages $inst
+  }
+}
+if {[llength $first_stages] != 2} {
+  error "expected the reset synchronizer's two first stages, found [llength $first_stages]"
+}
+set first_stages [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $first_stages]
+
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# True where the box lies clear of every hard placement blockage
+proc clear_of_blockages {x0 y0 x1 y1} {
+  foreach box $::hard_blockages {
+    lassign $box left bottom right top
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set pad_box [[[$block findInst u_pad_rst_n] findITerm p2c] getBBox]
+set pad_x   [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set pad_y   [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+set width   0
+foreach inst $first_stages {
+  incr width [[$inst getMaster] getWidth]
+}
+set best ""
+foreach row [$block getRows] {
+  set box   [$row getBBox]
+  set site  [[$row getSite] getWidth]
+  set x     [expr {[$box xMin] + max(0, ($pad_x - $width / 2 - [$box xMin]) / $site * $site)}]
+  if {$x + $width > [$box xMax]} {
+    continue
+  }
+  if {![clear_of_blockages $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+    continue
+  }
+  set distance [expr {abs($x + $width / 2 - $pad_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pad_y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best          [list $x [$box yMin] [$row getOrient]]
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  error "no free row for the reset synchronizer's first stages"
+}
+lassign $best x y orient
+foreach inst $first_stages {
+  place_inst -name [$inst getName] -orientation $orient -status FIRM \
+    -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]]
+  incr x [[$inst getMaster] getWidth]
+}
+puts [format "place: reset first stages fixed %.0f um from the rst_n pad's core pin" [expr {double($best_distance) / $um}]]
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 

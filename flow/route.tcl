@@ -242,7 +242,9 @@ if {$register_setup < $::env(ROUTE_SETUP_GATE) || $hold < -0.1 || $overflow > 0}
 # (ratios 200 to 3,900, on Metal4, Metal5 and TopMetal1), and the 233 diodes
 # that its first ECO round put on them started that round's routing at
 # 3,468 markers.
+set closed_nets [open_closed_nets]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50 -diode_only
+close_nets $closed_nets
 check_placement -verbose
 
 set_thread_count $::env(NUM_CORES)
