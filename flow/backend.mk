@@ -118,14 +118,9 @@ export ECO_SETUP_MARGIN  ?= 0.05
 # one whose routing does not close within its passes. Run L21's first round
 # still had four markers after 24 passes, where its route had closed after
 # 32, so a round had 40; run R17's first round was down to 5 markers after
-# 40, where its route had closed after 47, so a round had 64.
+# 40, where its route had closed after 47, so a round has 64.
 export ECO_ROUNDS        ?= 6
-export ECO_ROUTE_PASSES  ?= 24
-# A round whose routing does not close within its passes routes the nets in
-# the markers again from new guides, this many times (eco.tcl). Run R36's
-# first round stood at 169 to 344 markers from its 13th pass to its 19th,
-# so the passes are 24 and the retries carry what more passes did not.
-export ECO_ROUTE_RETRIES ?= 2
+export ECO_ROUTE_PASSES  ?= 64
 # Diode passes after each round's detailed routing. None by default: in a
 # trial on R11's fourth round, a pass took 5 antenna nets to 7 and the next
 # pass's routing did not close.
@@ -172,7 +167,7 @@ $(FLOW_BUILD)/route.stamp: $(FLOW_BUILD)/cts.stamp flow/route.tcl flow/net_order
 $(FLOW_BUILD)/eco.stamp: $(FLOW_BUILD)/route.stamp flow/eco.tcl flow/net_order.tcl flow/hold_cells.tcl flow/electrical.tcl \
                          flow/routing.tcl FORCE
 	$(call content_stamp,$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_DELAY_CELLS) \
-	  $(ECO_ROUTE_PASSES) $(ECO_ROUTE_RETRIES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
+	  $(ECO_ROUTE_PASSES) $(ECO_BUFFER_CELL) $(ECO_ANTENNA_PASSES) $(ECO_SRAM_ADJUSTMENTS) \
 	  $(ECO_DIODE_SPAN) $(ECO_MAX_MOVE))
 
 $(FLOW_BUILD)/final.stamp: $(FLOW_BUILD)/eco.stamp flow/final.tcl FORCE

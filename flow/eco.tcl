@@ -382,49 +382,6 @@ sort_unrouted_net_pins eco
 detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
 set violations [route_violations $reports/${output}_drc.rpt]
 
-# Signal nets named in the markers of routing that did not close lose their
-# wires and are routed again from new guides, up to ECO_ROUTE_RETRIES times.
-# Run R36's first round stood at 169 to 344 markers from its 13th pass to
-# its 19th, most of them shorts and spacing between new buffers' nets and
-# the grid in the channel between site 1's map and FIFO SRAMs; more passes
-# moved the same wires round the same spot.
-proc marker_nets {report} {
-  set names {}
-  set stream [open $report]
-  foreach line [split [read $stream] "\n"] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      lappend names [string map {\\ {}} $name]
-    }
-  }
-  close $stream
-  lsort -unique $names
-}
-for {set retry 1} {$violations > 0 && $retry <= $::env(ECO_ROUTE_RETRIES)} {incr retry} {
-  global_route -start_incremental
-  set ripped 0
-  foreach name [marker_nets $reports/${output}_drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr ripped
-    }
-  }
-  puts "eco: round $round, routing left $violations violations; retry $retry routes $ripped of their nets again"
-  if {$ripped == 0} {
-    global_route -end_incremental -allow_congestion
-    break
-  }
-  sort_unrouted_net_pins eco
-  global_route -end_incremental -allow_congestion
-  file delete -force $reports/${output}_drc.rpt
-  sort_unrouted_net_pins eco
-  detailed_route -output_drc $reports/${output}_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
-  set violations [route_violations $reports/${output}_drc.rpt]
-}
-
 # Nets that still break an antenna rule after detailed routing can get
 # diodes on their new routes here, which detailed routing then connects, as
 # many times as ECO_ANTENNA_PASSES allows (the order of the stock flow's
