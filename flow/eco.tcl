@@ -351,6 +351,50 @@ foreach inst $changed {
 set far [lsort -real -decreasing -index 1 $far]
 puts "eco: round $round, [llength $taken_back] resized cells taken back; new cells moved by the\
       legalizer up to [format %.1f [expr {[llength $far] ? [lindex $far 0 1] : 0}]] um ([lindex $far 0 0])"
+
+# A new buffer or delay cell that the legalizer took more than ECO_MAX_MOVE
+# um from where the round put it comes out again, and its driver drives its
+# loads as before; the next round's extraction judges the net again. In run
+# R36's first round the buffers for slew that the round put beside four
+# collar registers of site 1's FIFO, south of its SRAM, were legalized up
+# to 180 um away on the SRAM's north side, so that each net crossed the SRAM
+# twice, to the SRAM pins beside its driver; the round's routing stood at
+# 169 to 344 markers over that SRAM, against its supply shapes.
+set far_removed 0
+foreach entry $far {
+  lassign $entry name moved
+  if {$moved <= $::env(ECO_MAX_MOVE)} {
+    continue
+  }
+  set inst   [$block findInst $name]
+  set input  [$inst findITerm A]
+  set output [$inst findITerm X]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set in_net  [$input getNet]
+  set out_net [$output getNet]
+  if {[llength [$in_net getBTerms]] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$in_net getITerms] {
+    if {$iterm ne $input} {
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+  }
+  $output disconnect
+  $input disconnect
+  odb::dbInst_destroy $inst
+  if {[dict exists $nets [$in_net getName]]} {
+    dict unset nets [$in_net getName]
+  }
+  odb::dbNet_destroy $in_net
+  dict set nets [$out_net getName] $out_net
+  puts "eco: round $round, $name moved [format %.1f $moved] um and comes out again"
+  incr far_removed
+}
+puts "eco: round $round, $far_removed new cells moved too far and came out again"
 check_placement -verbose
 global_connect
 check_supply_pins
