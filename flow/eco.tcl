@@ -367,24 +367,24 @@ foreach entry $far {
     continue
   }
   set inst   [$block findInst $name]
-  set input  [$inst findITerm A]
-  set output [$inst findITerm X]
-  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+  set a_term [$inst findITerm A]
+  set x_term [$inst findITerm X]
+  if {$a_term eq "NULL" || $x_term eq "NULL" || [$a_term getNet] eq "NULL" || [$x_term getNet] eq "NULL"} {
     continue
   }
-  set in_net  [$input getNet]
-  set out_net [$output getNet]
+  set in_net  [$a_term getNet]
+  set out_net [$x_term getNet]
   if {[llength [$in_net getBTerms]] || [$in_net isDoNotTouch] || [$out_net isDoNotTouch]} {
     continue
   }
   foreach iterm [$in_net getITerms] {
-    if {$iterm ne $input} {
+    if {$iterm ne $a_term} {
       $iterm disconnect
       $iterm connect $out_net
     }
   }
-  $output disconnect
-  $input disconnect
+  $x_term disconnect
+  $a_term disconnect
   odb::dbInst_destroy $inst
   if {[dict exists $nets [$in_net getName]]} {
     dict unset nets [$in_net getName]
