@@ -45,6 +45,12 @@ if {[file exists $kept_sizes_file]} {
   set ::eco_kept_sizes [read $stream]
   close $stream
 }
+# A later round's repair may have removed such a cell (run R38's third
+# round stopped on one); the list keeps only cells that are still there.
+set ::eco_kept_sizes [lmap name $::eco_kept_sizes {
+  if {[$block findInst $name] eq "NULL"} continue
+  set name
+}]
 foreach name $::eco_kept_sizes {
   [$block findInst $name] setDoNotTouch 1
 }

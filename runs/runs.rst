@@ -141,6 +141,13 @@ R34     1cdb334    ECO         -0.224 (ext,   n/a           +0.047     0        
                    (crash)     fast)
 R35     0829273    sign-off    -0.083 (so,    n/a           +0.047 so  0         0      726,832      r33_release_2_1.rst
                    (FAIL)      fast)
+X1      fbfa822    CTS         +0.019         0.00          +0.044     n/a       n/a    712,000      r36_release_2_1.rst
+R36     fbfa822    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0         0      740,041      r36_release_2_1.rst
+                   (stopped)
+D11     fbfa822    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0         0      740,041      r36_release_2_1.rst
+                   (stopped)
+R37     155aacd    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0         344    n/a          r36_release_2_1.rst
+                   (stopped)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -190,6 +197,11 @@ E34a, E34b and R34 ran R33's routed database through changes of the ECO
 rounds that were taken back at 0829273; their figures are the last round
 start's. R35 is ``make signoff`` of 0829273 on D10's databases, equal to
 R33's, in D10's clone.
+X1 ran the stages from placement to the tree at fbfa822 in a scratch build
+folder from D9's synthesized database; R36 and D11 are ``make signoff`` and
+``make gds`` of fbfa822 in clean clones, stopped in their first ECO round,
+whose routing did not close; their figures are the route stage's. R37 and
+R38 ran on in R36's clone from its routed database.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then
