@@ -148,6 +148,8 @@ D11     fbfa822    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0        
                    (stopped)
 R37     155aacd    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0         344    n/a          r36_release_2_1.rst
                    (stopped)
+R38     31571be    ECO         -0.517 (ext)   n/a           -0.011     0         0      740,422      r36_release_2_1.rst
+                   (stopped)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -201,7 +203,8 @@ X1 ran the stages from placement to the tree at fbfa822 in a scratch build
 folder from D9's synthesized database; R36 and D11 are ``make signoff`` and
 ``make gds`` of fbfa822 in clean clones, stopped in their first ECO round,
 whose routing did not close; their figures are the route stage's. R37 and
-R38 ran on in R36's clone from its routed database.
+R38 ran on in R36's clone from its routed database; R38's figures are its
+third ECO round's start.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

@@ -22,7 +22,7 @@ from an empty build folder.
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
 | 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
-| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 0829273 (RTL 27a40d6, flow 4261d83) | **not released, not signed off**: run R35 misses setup and recovery at the fast corner on the reset synchronizer's first stages (on signoff/pending), besides release 2.0's open pad load and mutants |
+| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 0829273 (RTL 27a40d6, flow 4261d83) | **not released, not signed off**: run R35 misses setup and recovery at the fast corner on the reset synchronizer's first stages (on signoff/pending), besides release 2.0's open pad load and mutants; HEAD's flow (633383a) builds a new layout that closes that window at the route stage and has no finished sign-off run (R36 to R39) |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in) with five RTL repairs (section "Tests beside the locked
@@ -117,38 +117,48 @@ failed 27 checks on the RTL before the repair and passes on it. The new
 crossing is listed in signoff/frogmouth_chip.toml, and constraints/common.sdc
 bounds rst_n into the TAP's reset synchronizer, which it reaches in shift.
 
-Its layout needed a flow change, and meets timing only with another that
-is not yet found (runs/r33_release_2_1.rst):
+Its layout needed flow changes (runs/r33_release_2_1.rst,
+runs/r36_release_2_1.rst):
 
 * The scan stitch walks each chain's core flops before its SCK flops
   (4261d83). With the order chosen by wire length, chain 3 began on an SCK
   flop, whose scan input the kit times whatever the scan enable holds, and
   runs R32 and D9 stopped in routing after -11.3 ns on that path.
 * The core reset synchronizer's first stages sample rst_n in a window that
-  binds hold at the slow corner and setup at the fast one. After R33's ECO
-  rounds, stage1's setup reads -0.083 ns and stage1_port's recovery
-  -0.066 ns at the fast corner, behind the delay cells that hold repair
-  gave them; release 2.0's R31 met the same window by +0.008 ns. Three
-  changes of the ECO rounds (b91b9e9, 16c2a28, 1cdb334) chose the first
-  stages' delay cells and clock tap from estimates that the next round's
-  extraction did not bear out, and the third stopped in a crash of
-  repair_timing; HEAD's flow is 4261d83's again (0829273). The tree gives
-  the first stages 3.0 ns of clock latency at the slow corner, where
-  doc/specification.rst section 4 allows about 2.5 ns, and the next attempt
-  belongs in the tree stage.
+  binds hold at the slow corner and setup at the fast one, and the pad's
+  receiver falls several times slower than it rises. In R33's layout they
+  sat 2.3 mm from the pad, and after its ECO rounds stage1's setup read
+  -0.083 ns and stage1_port's recovery -0.066 ns at the fast corner; three
+  changes of the ECO rounds (b91b9e9, 16c2a28, 1cdb334) did not close them
+  and were taken back (0829273). From fbfa822 the place stage fixes both
+  stages beside the pad, and the tree stage feeds them through a tied
+  NAND4-NOR4 pair, which delays the rise about three times as much as the
+  fall (doc/specification.rst section 4). On the route stage's extraction
+  of that layout they read +0.206 ns of fast setup and +0.188 ns of slow
+  hold (run R36).
+* That layout's first ECO round did not close its routing: buffers that it
+  put beside site 1's FIFO collar registers were legalized across the SRAM.
+  From f6aeaf6 a new cell that the legalizer moves more than ECO_MAX_MOVE
+  comes out again (R38). 633383a mends a stop at the start of the third
+  round. R38's third round started at -0.517 ns of slow setup, on the
+  channel under site 1's FIFO SRAM, which that placement fills.
 
-Release 2.1 is **not signed off** and not released. Run R35, `make
-signoff` of 0829273 on the layout of R33 and D10 (runs/r33_release_2_1.rst,
-section 5), ended SIGNOFF FAIL: 25 passed; failed: slack; open: mutants and electrical (make exit status 2 after 3,118 s; every own check passed). Slack failed on six items, each one path:
-stage1's setup (-0.082863 ns) and stage1_port's recovery (-0.065699 ns) at
-the fast corner in func, mbist and jtag. Electrical (the pad load) and
-mutants were open on their rows of signoff/pending, as in release 2.0.
-After four attempts the two slack misses went on signoff/pending too, with
-their cause and the next attempt. No views or manifest were made for 2.1.
+Release 2.1 is **not signed off** and not released. The last sign-off run
+of it is R35, `make signoff` of 0829273 on the layout of R33 and D10
+(runs/r33_release_2_1.rst, section 5), which ended SIGNOFF FAIL: 25
+passed; failed: slack; open: mutants and electrical (make exit status 2
+after 3,118 s; every own check passed). Slack failed on six items, each one
+path: stage1's setup (-0.082863 ns) and stage1_port's recovery (-0.065699
+ns) at the fast corner in func, mbist and jtag. Electrical (the pad load)
+and mutants were open on their rows of signoff/pending, as in release 2.0.
+The two slack misses are on signoff/pending too, with their cause and the
+attempts. HEAD's flow builds a different layout, whose sign-off run
+(R39, runs/r36_release_2_1.rst section 6) had not ended when these figures
+were written. No views or manifest were made for 2.1.
 
-The figures below are R35's unless another source is named: "sign-off" is
-its sign-off run, "flow" R33's final stage, "own" the project's checks run
-by `make signoff` on R35's build. Power rests on the kit's typical SRAM
+The figures below are R35's, of 0829273's layout, unless another source is
+named: "sign-off" is its sign-off run, "flow" R33's final stage, "own" the
+project's checks run by `make signoff` on R35's build. Power rests on the kit's typical SRAM
 views and is an estimate.
 
 | Target | Limit | Release 2.1 | Source | State |
@@ -362,10 +372,13 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
-* Release 2.1 has no layout that meets timing: R35 reads -0.082863 ns of
-  setup and -0.065699 ns of recovery at the fast corner on rst_n into the
-  reset synchronizer's first stages, on signoff/pending with the four
-  attempts and the next (section "Release 2.1").
+* Release 2.1 has no layout that meets timing. R35 (0829273) reads
+  -0.082863 ns of setup and -0.065699 ns of recovery at the fast corner on
+  rst_n into the reset synchronizer's first stages, on signoff/pending.
+  HEAD's flow closes that window on the route stage's extraction (R36),
+  but its ECO rounds start at -1.445 ns of slow setup on site 1's FIFO
+  SRAM enable and had reached -0.517 ns by R38's third round; R39 signs
+  off HEAD's layout (section "Release 2.1").
 * Release 2.0 is not signed off. R31, `make signoff` of 9017217 in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
   mutants check, both on signoff/pending. The power figures rest on the
