@@ -183,3 +183,30 @@ exist.
 
 R39 is ``make signoff`` of 633383a in R36's clone, from R36's routed
 database; D12 is ``make gds`` of the same commit in D11's clone beside it.
+Both wrote one database after each of the first three ECO rounds (the
+third's sha256 368e56ac4abfdefa...). The fourth round started at -0.272 ns
+of slow setup (site 1 FIFO SRAM B_MEN), 0.001 ns of fast hold, 33 slew and
+capacitance misses, and +0.206 ns of fast setup and +0.186 ns of slow hold
+on rst_n into the first stages. In both, that round's setup repair then
+stopped the session: ``RSZ-0074 Failed to build tree from global routes for
+pin 'fanout4335/X' and net 'net4334' ... found route to 1 pins, expected
+8``, after ``RSZ-0075 makeBufferedNet failed`` on the B_MEN path's drivers.
+net4334 joins nine pins of site 1's re-read and scrambler logic under the
+FIFO control, in the same crowded area. R39 ended with make status 2 after
+1,578 s, and no sign-off of this layout has run.
+
+7. Where this leaves release 2.1
+================================
+
+* The reset synchronizer's window is closed by construction at the tree
+  stage and stays closed through the route stage and three ECO rounds
+  (+0.206 ns and +0.186 ns, the flow's own extraction); no sign-off run has
+  read it yet.
+* The new placement crowds the channel under site 1's FIFO SRAM, where the
+  SRAM's pins, its BIST collar and the FIFO control meet. The route stage
+  ends 1.445 ns short there, where R33's ended 0.760 ns short, and the ECO
+  rounds' new buffers find no room beside their drivers.
+* Next: room in that channel at placement (a lower density or a soft
+  blockage there), judged at the route stage; and the cause of RSZ-0074 on
+  R39's third-round database, which may lie in the nets that f6aeaf6
+  reconnects.

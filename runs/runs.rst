@@ -150,6 +150,10 @@ R37     155aacd    ECO         -1.445 (ext)   -2.03 (ext)   -0.044     0        
                    (stopped)
 R38     31571be    ECO         -0.517 (ext)   n/a           -0.011     0         0      740,422      r36_release_2_1.rst
                    (stopped)
+R39     633383a    ECO         -0.272 (ext)   -0.27 (ext)   +0.001     0         0      740,462      r36_release_2_1.rst
+                   (crash)
+D12     633383a    ECO         -0.272 (ext)   -0.27 (ext)   +0.001     0         0      740,462      r36_release_2_1.rst
+                   (crash)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -204,7 +208,8 @@ folder from D9's synthesized database; R36 and D11 are ``make signoff`` and
 ``make gds`` of fbfa822 in clean clones, stopped in their first ECO round,
 whose routing did not close; their figures are the route stage's. R37 and
 R38 ran on in R36's clone from its routed database; R38's figures are its
-third ECO round's start.
+third ECO round's start, R39's and D12's (633383a, D12 in D11's clone) their
+fourth's, where repair_timing stopped both.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

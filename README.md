@@ -22,7 +22,7 @@ from an empty build folder.
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
 | 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
-| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 0829273 (RTL 27a40d6, flow 4261d83) | **not released, not signed off**: run R35 misses setup and recovery at the fast corner on the reset synchronizer's first stages (on signoff/pending), besides release 2.0's open pad load and mutants; HEAD's flow (633383a) builds a new layout that closes that window at the route stage and has no finished sign-off run (R36 to R39) |
+| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 0829273 (RTL 27a40d6, flow 4261d83) | **not released, not signed off**: run R35 misses setup and recovery at the fast corner on the reset synchronizer's first stages (on signoff/pending), besides release 2.0's open pad load and mutants; HEAD's flow (633383a) builds a new layout that closes that window at the route stage, whose ECO stage stops in its fourth round (R39), so it has no sign-off run |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in) with five RTL repairs (section "Tests beside the locked
@@ -140,8 +140,10 @@ runs/r36_release_2_1.rst):
   put beside site 1's FIFO collar registers were legalized across the SRAM.
   From f6aeaf6 a new cell that the legalizer moves more than ECO_MAX_MOVE
   comes out again (R38). 633383a mends a stop at the start of the third
-  round. R38's third round started at -0.517 ns of slow setup, on the
-  channel under site 1's FIFO SRAM, which that placement fills.
+  round. The fourth round of R39 and D12 started at -0.272 ns of slow
+  setup on site 1's FIFO SRAM enable, in the channel under that SRAM,
+  which this placement fills, and its setup repair then stopped on
+  RSZ-0074 in both.
 
 Release 2.1 is **not signed off** and not released. The last sign-off run
 of it is R35, `make signoff` of 0829273 on the layout of R33 and D10
@@ -152,9 +154,9 @@ path: stage1's setup (-0.082863 ns) and stage1_port's recovery (-0.065699
 ns) at the fast corner in func, mbist and jtag. Electrical (the pad load)
 and mutants were open on their rows of signoff/pending, as in release 2.0.
 The two slack misses are on signoff/pending too, with their cause and the
-attempts. HEAD's flow builds a different layout, whose sign-off run
-(R39, runs/r36_release_2_1.rst section 6) had not ended when these figures
-were written. No views or manifest were made for 2.1.
+attempts. HEAD's flow builds a different layout, whose ECO stage stops in
+its fourth round (R39 and D12, runs/r36_release_2_1.rst section 6), so it
+has no sign-off run. No views or manifest were made for 2.1.
 
 The figures below are R35's, of 0829273's layout, unless another source is
 named: "sign-off" is its sign-off run, "flow" R33's final stage, "own" the
@@ -377,8 +379,9 @@ Open:
   rst_n into the reset synchronizer's first stages, on signoff/pending.
   HEAD's flow closes that window on the route stage's extraction (R36),
   but its ECO rounds start at -1.445 ns of slow setup on site 1's FIFO
-  SRAM enable and had reached -0.517 ns by R38's third round; R39 signs
-  off HEAD's layout (section "Release 2.1").
+  SRAM enable, reach -0.272 ns by the fourth round, and stop there on
+  RSZ-0074 in repair_timing (R39, D12); that layout has no sign-off run
+  (section "Release 2.1").
 * Release 2.0 is not signed off. R31, `make signoff` of 9017217 in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
   mutants check, both on signoff/pending. The power figures rest on the
