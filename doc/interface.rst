@@ -674,7 +674,9 @@ the TAP's synchronizer misses its first sample, the register captures done and
 refused as 0. A capture therefore never shows done or refused from before the
 request beside fields that the request has cleared. The core reset clears
 running, done and refused in the register at its assertion, with the fields
-beside them.
+beside them. From the third rising TCK edge after the core reset ends, however
+long TCK has stopped in between, the register captures the flags as the core
+held them two TCK edges before.
 
 The instruction, the test-mode bit and the request are loaded on the rising
 TCK edge that leaves Update-IR or Update-DR, half a TCK period after the

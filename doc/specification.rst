@@ -145,9 +145,11 @@ clock edges, and every SRAM enable falls with the core reset. The site port
 outputs and irq take a second synchronizer whose reset asserts as soon as
 ``rst_n`` falls, and ``rst_n`` resets the SPI logic directly. ``spi_cs_n``
 high resets the SPI frame state. ``tap_trst_n`` and Test-Logic-Reset reset the
-TAP. The core reset also clears the TAP's synchronizers of the MBIST running,
-done and refused flags as it asserts, and a two-flop synchronizer on TCK
-releases them. doc/interface.rst section 4 gives what each does alone.
+TAP. The core reset also masks the MBIST running, done and refused flags in
+the TAP's status capture as it asserts, and a two-flop synchronizer on TCK
+lifts the mask at the second TCK edge after the release. The flags' own
+synchronizers sample through the reset, so by then they hold levels from after
+it. doc/interface.rst section 4 gives what each does alone.
 
 The release of ``rst_n`` decides which core edges are bus-cycle edges, so it is
 timed as an ordinary single-cycle input with the site pins' budget. The pin

@@ -58,12 +58,12 @@ module jtag_tap
   logic        long_register;
 
   logic        core_rst_tck_n;
-  logic        status_rst_n;
   logic        ack_sync;
   logic        request_pending;
   logic        running_sync;
   logic        done_sync;
   logic        refused_sync;
+  logic        running_status;
   logic        done_status;
   logic        refused_status;
   logic        tck_n;
@@ -155,17 +155,18 @@ module jtag_tap
   // ==========================================================================
 
   // The core reset clears the controller's flags, fail bits and cycle count
-  // together, and clears the flags' synchronizers here at the same
-  // assertion, so that no capture shows a flag from before the reset beside
-  // cleared fields. Their release is taken through two TCK flops.
+  // together. The flags' synchronizers follow the cleared levels through the
+  // reset, and the capture masks their outputs from the reset's assertion
+  // until the second TCK edge after its release, taken through two TCK
+  // flops. By then each synchronizer holds a level sampled after the
+  // release, so no capture shows a flag from before the reset beside
+  // cleared fields, and none waits longer than that for a flag.
   sync_cell u_core_rst_sync (
     .clk      (tck),
     .rst_n    (core_rst_n),
     .async_in (1'b1),
     .sync_out (core_rst_tck_n)
   );
-
-  assign status_rst_n = trst_n & core_rst_tck_n;
 
   sync_cell u_ack_sync (
     .clk      (tck),
@@ -176,21 +177,21 @@ module jtag_tap
 
   sync_cell u_running_sync (
     .clk      (tck),
-    .rst_n    (status_rst_n),
+    .rst_n    (trst_n),
     .async_in (mbist_running),
     .sync_out (running_sync)
   );
 
   sync_cell u_done_sync (
     .clk      (tck),
-    .rst_n    (status_rst_n),
+    .rst_n    (trst_n),
     .async_in (mbist_done),
     .sync_out (done_sync)
   );
 
   sync_cell u_refused_sync (
     .clk      (tck),
-    .rst_n    (status_rst_n),
+    .rst_n    (trst_n),
     .async_in (mbist_refused),
     .sync_out (refused_sync)
   );
@@ -202,8 +203,9 @@ module jtag_tap
   // raises the acknowledge a cycle after the results, so the status
   // synchronizers have taken them by then.
   assign request_pending = mbist_request & ~ack_sync;
-  assign done_status     = done_sync & ~request_pending;
-  assign refused_status  = refused_sync & ~request_pending;
+  assign running_status  = running_sync & core_rst_tck_n;
+  assign done_status     = done_sync & core_rst_tck_n & ~request_pending;
+  assign refused_status  = refused_sync & core_rst_tck_n & ~request_pending;
 
   // ==========================================================================
   // Data registers
@@ -214,7 +216,7 @@ module jtag_tap
     if (select_idcode) begin
       dr_capture = JTAG_IDCODE;
     end else if (select_mbist) begin
-      dr_capture = {mbist_cycles, mbist_fail, refused_status, done_status, running_sync};
+      dr_capture = {mbist_cycles, mbist_fail, refused_status, done_status, running_status};
     end else if (select_test_mode) begin
       dr_capture = {31'd0, test_mode};
     end else begin

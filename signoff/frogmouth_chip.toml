@@ -142,7 +142,7 @@ reason = "the MBIST request level from the TAP, taken by a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core.u_mbist.running*", "u_core.u_mbist.done*", "u_core.u_mbist.refused*"]
-reason = "MBIST status levels from the core, each taken by a two-flop synchronizer on TCK, which the core reset clears as it clears the levels"
+reason = "MBIST status levels from the core, each taken by a two-flop synchronizer on TCK that follows the levels through the core reset, while the capture masks its output from the reset's assertion until the second TCK edge after the release"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,14 +152,14 @@ reason = "the request level, acknowledged by the core one clk cycle after the ed
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_mbist.fail_held*", "u_core.u_mbist.cycles*"]
-reason = "the fail bits and the cycle count are captured into the MBIST data register without synchronizers, and have meaning only while done reads 1. The core loads them with done at the end of a run, clears them with done when it accepts a request, and clears them with done at the core reset. The TAP captures done through its synchronizer, as 0 from the edge that loads a request until the acknowledge has passed its own synchronizer, and as 0 from the core reset's assertion, which clears that synchronizer too. The acknowledge follows the clear by one clk cycle, so a capture that shows done 1 takes them held"
+reason = "the fail bits and the cycle count are captured into the MBIST data register without synchronizers, and have meaning only while done reads 1. The core loads them with done at the end of a run, clears them with done when it accepts a request, and clears them with done at the core reset. The TAP captures done through its synchronizer, as 0 from the edge that loads a request until the acknowledge has passed its own synchronizer, and as 0 from the core reset's assertion until the second TCK edge after the release, when its synchronizer already holds a level sampled after the reset. The acknowledge follows the clear by one clk cycle, so a capture that shows done 1 takes them held"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_core.u_reset.*stage2*"]
 to     = ["u_core.u_tap.u_core_rst_sync*"]
 modes  = ["func", "capture", "mbist", "jtag"]
-reason = "the MBIST controller's copy of the core reset clears the TAP's reset synchronizer at its assertion, and with it the running, done and refused synchronizers. The synchronizer's D is tied high, so its release reaches those synchronizers through two TCK flops"
+reason = "the MBIST controller's copy of the core reset clears the TAP's reset synchronizer at its assertion, whose output masks the running, done and refused flags in the capture. The synchronizer's D is tied high, so the mask lifts two TCK flops after the release"
 
 [[crossing]]
 scheme = "reset"
