@@ -52,7 +52,7 @@ plusargs = ["+test=busy_die", "+test=ready_die", "+test=delay_sweep", "+test=res
 [[extra_bench]]
 top      = "mbist_status_tb"
 files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/mbist_status_tb.sv"]
-plusargs = ["+test=status", "+test=reset_capture"]
+plusargs = ["+test=status", "+test=reset_capture", "+test=request_after_reset"]
 
 # ==============================================================================
 # START and host accesses against the MBIST request

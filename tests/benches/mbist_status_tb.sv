@@ -649,6 +649,111 @@ module mbist_status_tb;
   endtask
 
   // ==========================================================================
+  // Request soon after a core reset
+  // ==========================================================================
+
+  // rst_n rises release_delay ns after the clk edge E0, so the core reset ends
+  // at E2. The request's Update-DR edge comes update_offset ns after E2 and
+  // the TCK edge before it comes before E2. TCK then stops in Run-Test/Idle
+  // for idle_time, counted from the Update-DR edge to the first TCK edge of
+  // the next scan.
+  typedef struct {
+    real update_offset;
+    real release_delay;
+    real idle_time;
+  } early_request_t;
+
+  // rst_n is held low long enough that the request scan starts in the reset
+  localparam int RESET_EDGES = 190;
+
+  task automatic request_after_reset(early_request_t timing, string where,
+                                     output logic [31:0] first, output logic [31:0] second);
+    logic [31:0] captured;
+    realtime     reset_end;
+    realtime     update_time;
+    real         scan_delay;
+
+    mbist_status(1'b0, where, captured);
+
+    // Reset and request
+    scan_delay = real'(RESET_EDGES + 2) * period_ns + timing.update_offset - 73.0 * tck_half;
+    @(posedge clk);
+    #2.0;
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (RESET_EDGES) @(posedge clk);
+        #(timing.release_delay);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+        reset_end = $realtime;
+      end
+      begin
+        #(scan_delay - 2.0);
+        scan_to_update(1'b1, where, captured);
+        tap_steps(1'b0, 1);
+        update_time = $realtime - tck_half;
+      end
+    join
+    if (captured != 32'h0)
+      fail(where, $sformatf("capture %08Xh in the core reset, expected 00000000h", captured));
+
+    // Status after TCK has stopped
+    #(timing.idle_time - 2.0 * tck_half);
+    mbist_status(1'b1, where, first);
+    mbist_status(1'b1, where, second);
+    note($sformatf("%s: release %0.1f ns after E0, Update-DR %0.1f ns after E2, %0.2f us idle: %08Xh then %08Xh",
+                   where, timing.release_delay, update_time - reset_end, timing.idle_time / 1.0e3,
+                   first, second));
+  endtask
+
+  localparam int RUNNING_REQUESTS  = 8;
+  localparam int FINISHED_REQUESTS = 4;
+
+  early_request_t running_request_timing [RUNNING_REQUESTS] = '{
+    '{11.0, 2.0, 0.6e3},  '{13.5, 9.5, 1.1e3},  '{18.5, 5.5, 2.4e3},  '{22.0, 3.0, 4.7e3},
+    '{27.5, 8.0, 7.3e3},  '{31.0, 6.5, 10.2e3}, '{36.5, 2.5, 13.8e3}, '{45.0, 9.0, 17.0e3}
+  };
+
+  early_request_t finished_request_timing [FINISHED_REQUESTS] = '{
+    '{11.0, 7.0, 114.0e3}, '{24.0, 2.0, 116.5e3}, '{39.5, 4.5, 119.0e3}, '{45.0, 9.5, 121.0e3}
+  };
+
+  task automatic test_request_after_reset();
+    logic [31:0] value;
+    logic [31:0] first;
+    logic [31:0] second;
+    string       where;
+
+    power_up();
+    mbist_status(1'b0, "reset", value);
+    if (value != 32'h0)
+      fail("reset", $sformatf("status %08Xh after the core reset", value));
+
+    // Scans during the run
+    for (int i = 0; i < RUNNING_REQUESTS; i++) begin
+      where = $sformatf("running %0d", i);
+      request_after_reset(running_request_timing[i], where, first, second);
+      if (first[2:0] != 3'b001)
+        fail(where, $sformatf("first capture %08Xh after the request, expected running 1, done 0, refused 0",
+                              first));
+      if (second[2:0] != 3'b001)
+        fail(where, $sformatf("second capture %08Xh after the request, expected running 1, done 0, refused 0",
+                              second));
+    end
+
+    // Scans after the run
+    for (int i = 0; i < FINISHED_REQUESTS; i++) begin
+      where = $sformatf("finished %0d", i);
+      request_after_reset(finished_request_timing[i], where, first, second);
+      if (first != {RUN_CYCLES, 16'h0002})
+        fail(where, $sformatf("first capture %08Xh after the run, expected %04X0002h", first, RUN_CYCLES));
+      if (second != {RUN_CYCLES, 16'h0002})
+        fail(where, $sformatf("second capture %08Xh after the run, expected %04X0002h", second, RUN_CYCLES));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -660,7 +765,7 @@ module mbist_status_tb;
   end
 
   function automatic string test_argument();
-    logic [8*16-1:0] text;
+    logic [8*32-1:0] text;
     if (!$value$plusargs("test=%s", text))
       return "status";
     return string'(text);
@@ -675,6 +780,8 @@ module mbist_status_tb;
       test_status();
     else if (name == "reset_capture")
       test_reset_capture();
+    else if (name == "request_after_reset")
+      test_request_after_reset();
     else
       fail("main", {"unknown test ", name});
     repeat (10) @(posedge clk);
