@@ -471,6 +471,12 @@ at the functional one (clock 14.68, sequential 7.45, combinational 1.63,
 macro 6.09, pad 206.71), estimates on the typical SRAM views; both targets
 are met, the functional one by 1.04 mW.
 
+Release run R43 (runs/r42_release_2_2.rst), release 2.2's layout of commit
+23c2f12, gave 92.67 mW at the MBIST workload (clock 12.24, sequential 3.94,
+combinational 0.78, macro 75.58, pad 0.13) and 236.01 mW at the functional
+one (clock 14.19, sequential 7.45, combinational 1.58, macro 6.09, pad
+206.70), estimates on the typical SRAM views; both targets are met.
+
 8. Verification
 ===============
 

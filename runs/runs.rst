@@ -166,6 +166,10 @@ X8      8fa87cd    ECO 1       n/a            n/a           n/a        0        
 R41     8fa87cd    sign-off    +0.0899 (so)   0.00          +0.031 so  0         0      727,489      r40_release_2_1.rst
                    (OPEN)
 D14     8fa87cd    GDS         +0.090 (ext)   0.00          +0.031     0         0      727,489      r40_release_2_1.rst
+R42     29ee6dd    sign-off    +0.0750 (so)   0.00          +0.034 so  0         0      721,039      r42_release_2_2.rst
+                   (OPEN)
+R43     23c2f12    sign-off    +0.0750 (so)   0.00          +0.034 so  0         0      721,039      r42_release_2_2.rst
+                   (OPEN)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -232,6 +236,9 @@ side, with equal routed databases and GDS files. X8 ran one ECO round of
 ``make gds`` of 8fa87cd in clean clones, side by side, with equal routed
 databases, GDS files and views (but one SPEF header's date); R41 is release
 2.1's layout run.
+R42 and R43 are ``make signoff`` of 29ee6dd and of 23c2f12, which adds
+only a testbench run, in clean clones side by side. They built one layout
+byte for byte; R43 is release 2.2's layout run.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

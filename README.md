@@ -11,23 +11,23 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.1, run R41 (commit 8fa87cd)](runs/routed.png)
+![Routed chip, release 2.2, run R43 (commit 23c2f12)](runs/routed.png)
 
-The repository holds three releases of the same chip and the repaired RTL
-of a fourth. Each is built by `make signoff` in a checkout of its commit,
-from an empty build folder.
+The repository holds the releases below of the same chip. Each is built by
+`make signoff` in a checkout of its commit, from an empty build folder.
 
 | Release | Content | Commit | State |
 |---|---|---|---|
 | 1.0 | the first layout | a21d4cd | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R13) |
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
 | 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
-| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset (doc/interface.rst 7) | 8fa87cd (RTL 27a40d6) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R41), every timing item and every own check passing; views and manifest from run R41 |
+| 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset | 8fa87cd (RTL 27a40d6) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R41), every timing item and every own check passing; views and manifest from run R41 |
+| 2.2 | release 2.1 with the MBIST status capture repaired for a scan soon after the core reset ends (doc/interface.rst 7) | 23c2f12 (RTL 29ee6dd) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R43), every timing item and every own check passing; views and manifest from run R43 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
-patch is folded in) with five RTL repairs (section "Tests beside the locked
-testbench" below), and `make signoff` builds release 2.1 and runs its
-sign-off (section "Release 2.1" below).
+patch is folded in) with six RTL repairs (section "Tests beside the locked
+testbench" below), and `make signoff` builds release 2.2 and runs its
+sign-off (section "Release 2.2" below).
 The open item of releases 1.0 and 1.1 is electrical: the specification's
 10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end
 of those pads' delay tables, and the kit has no such pad characterized
@@ -99,7 +99,7 @@ checks run by `make signoff` on its build.
 | Power at MBIST | at most 113 mW (release 1.1: 126.13) | 92.64 mW (clock 12.15, sequential 3.95), 26.6% below release 1.1 | sign-off power | met (estimate: typical SRAM views) |
 | Power, functional | at most 237.6 mW, 10% below release 1.1's 264.0 | 236.02 mW (pads 206.72) on D8's final database, byte-identical to R31's | signoff/frogmouth_power_func.toml | met (estimate) |
 | IR drop at MBIST power | 1.6% | 0.73% (8.7 mV) | sign-off ir | met |
-| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R31's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | the pinout read from R31's final database: every pad row identical to release 1.1's; same outline, SRAM positions and grid, with the site 1 and site 3 FIFO SRAMs turned to face south | make pinout | met |
 | Chains, shift, capture, MBIST and reset on the netlist | chains within one flop; as release 1.1 | every check passes on the final netlist: chains, scan shift, 64 capture patterns (404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, SRAM inputs against the core reset | own (make own-checks) | met |
 | Build time | `make signoff` under 6 hours | 8,693 s (2 h 25 min) as one command in a clean clone, beside run D8 | R31's log | met |
 | Reproducible GDS | a rebuild's GDS has the first build's sha256 | R31 and D8: byte-identical databases at every stage and one GDS; every view but the three SPEFs, whose header line *DATE differs, is identical too | runs/r31_release_2_0.rst | met |
@@ -108,8 +108,8 @@ checks run by `make signoff` on its build.
 
 Release 2.1 changes one thing in release 2.0's RTL: the core reset clears
 the TAP's synchronizers of the MBIST running, done and refused flags as it
-asserts, and a two-flop synchronizer on TCK releases them (commit 27a40d6;
-doc/interface.rst section 7, doc/specification.rst section 4). A status
+asserts, and a two-flop synchronizer on TCK releases them (commit 27a40d6).
+Release 2.2 replaces that release with a mask in the capture. A status
 capture that meets the core reset's assertion shows the state before the
 reset or the cleared state, where it could show done 1 beside cleared fail
 bits and count. The run reset_capture of tests/benches/mbist_status_tb.sv
@@ -168,8 +168,8 @@ Both open checks are held by their rows of signoff/pending, as in release
 is therefore **not signed off**. Run D14, `make gds` of the same commit in
 a second clean clone beside R41, wrote the same routed database and GDS
 byte for byte, and its views equal R41's but for the date in the typical
-SPEF's header. The commits after 8fa87cd change records and documents
-only, no input of the build.
+SPEF's header. The commits after 8fa87cd up to 6f8546b change records and
+documents only, no input of the build.
 
 The figures below are R41's unless another source is named: "sign-off" is
 its sign-off run, "flow" its final stage's own report, "own" the project's
@@ -191,10 +191,67 @@ typical SRAM views and is an estimate.
 | Power at MBIST | at most 113 mW | 93.19 mW (clock 12.76, sequential 3.94), 26.1% below release 1.1's 126.13 mW | sign-off power | met (estimate) |
 | Power, functional | at most 237.6 mW | 236.56 mW (clock 14.68, pads 206.71) on R41's final database | signoff/frogmouth_power_func.toml | met (estimate) |
 | IR drop at MBIST power | 1.6% | 0.73% (8.75 mV) | sign-off ir | met |
-| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R41's final database: every pad row as release 2.0's; the chain through the lockup latch is now chain 2 | make pinout | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | the pinout read from R41's final database: every pad row as release 2.0's; the chain through the lockup latch was chain 2 | make pinout | met |
 | Own checks on the final netlist | pass | every check passes on the final netlist: chains, scan shift and capture (64 patterns, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, gated flops, SRAM inputs against the core reset | own (make own-checks) | met |
 | Build time | `make signoff` under 6 hours | 8,227 s (2 h 17 min) as one command in a clean clone, beside run D14 | R41's log | met |
 | Reproducible GDS | a rebuild's GDS has the first build's sha256 | R41 and D14: one routed database and one GDS (sha256 6b569ef7021f8405...); every view but the typical SPEF, whose *DATE line differs, is identical too | runs/r40_release_2_1.rst | met |
+
+## Release 2.2 (MBIST status after a core reset)
+
+Release 2.2 changes one thing in release 2.1's RTL. Release 2.1 held the
+TAP's running, done and refused synchronizers in reset until two TCK edges
+after the core reset ended, and they needed two more edges to pass a flag,
+so a scan within four TCK edges of the core reset's end read the flags as
+0 however long TCK had stopped. A request loaded just after the reset was
+read back as not running, and a finished run as 2809_0000h. From commit
+29ee6dd the synchronizers are reset by `tap_trst_n` alone and follow the
+core's cleared levels through the reset, and the capture masks them with
+the TAP's copy of the core reset, which lifts at the second TCK edge after
+the release (doc/interface.rst section 7, doc/specification.rst section 4).
+The run request_after_reset of tests/benches/mbist_status_tb.sv (23c2f12)
+failed 12 checks on the RTL before the repair and passes on it. The crossing
+reasons in signoff/frogmouth_chip.toml describe the mask.
+
+Release 2.2 is built by run R43, `make signoff` of 23c2f12 as one command
+in a clean clone with an empty build folder (runs/r42_release_2_2.rst). It
+exited with status 0 after 7,032 s (1 h 57 min), with every own check
+passing:
+
+    SIGNOFF OPEN frogmouth (not signed off): 26 passed; open: mutants,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both open checks are held by their rows of signoff/pending, as in releases
+2.0 and 2.1: the pad load and the mutants check (25 of 30, 26 asked, with
+the same five survivors). Release 2.2 is therefore **not signed off**. Run
+R42, `make signoff` of 29ee6dd in a second clean clone beside R43, built
+the same tree, routed and final databases, netlist and GDS byte for byte
+and ended with the same verdict. The flow needed no change for this
+release, and the commits after 23c2f12 change records and documents only.
+
+The figures below are R43's unless another source is named: "sign-off" is
+its sign-off run, "flow" its final stage's own report, "own" the project's
+checks run by `make signoff` on R43's build. Power rests on the kit's
+typical SRAM views and is an estimate.
+
+| Target | Limit | Release 2.2 | Source | State |
+|---|---|---|---|---|
+| Sign-off checks | pass | 26 passed; mutants and electrical open on signoff/pending; slack 105 of 105, clocks 55 of 55, crossings 24 of 24, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, LVS 26 of 26, DRC 3 of 3 | sign-off | **missed**: pad load, mutants (both on signoff/pending) |
+| Bench on the RTL | 17 of 17 | 17 of 17 | sign-off bench | met |
+| Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 by the locked testbench alone; control 20 of 20 (19 of 20 by the locked testbench) | sign-off mutants | **missed**, on signoff/pending |
+| Setup, all modes, slow and fast | 0 ns | +0.074952 ns (slow, TDO output); registers +0.089744 ns slow; +0.069351 ns fast (rst_n to stage1 D) | sign-off slack | met |
+| Recovery and removal | 0 ns | recovery +0.063015 ns (fast, rst_n to stage1_port RESET_B); removal +0.22073 ns (fast, core reset to the scheduler) | sign-off slack | met |
+| Hold, all modes | 0 ns | +0.033915 ns (fast) | sign-off slack | met |
+| Utilization of the kept outline | 56% | 58.9% after the ECO rounds | flow | met (outline kept) |
+| Core skew, gated leaves counted | 0.6 ns | 0.401 ns slow, 0.209 ns fast | own (scripts/clock_skew.tcl) | met |
+| Hold buffers | 10% of cell area | 1.70% | own (hold-buffers) | met |
+| Power at MBIST | at most 113 mW | 92.67 mW (clock 12.24, sequential 3.94), 26.5% below release 1.1's 126.13 mW | sign-off power | met (estimate) |
+| Power, functional | at most 237.6 mW | 236.01 mW (clock 14.19, pads 206.70) on R43's final database | signoff/frogmouth_power_func.toml | met (estimate) |
+| IR drop at MBIST power | 1.6% | 0.73% (8.76 mV) | sign-off ir | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R43's final database: every pad row as release 2.1's; the chain through the lockup latch is chain 3 | make pinout | met |
+| Own checks on the final netlist | pass | every check passes on the final netlist: chains, scan shift and capture (64 patterns, 404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, gated flops, SRAM inputs against the core reset | own (make own-checks) | met |
+| Build time | `make signoff` under 6 hours | 7,032 s (1 h 57 min) as one command in a clean clone, beside run R42 | R43's log | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R42 and R43: one routed database and one GDS (sha256 db6ec1ba353bd8bb...) | runs/r42_release_2_2.rst | met |
 
 ## Tests beside the locked testbench
 
@@ -203,14 +260,17 @@ locked testbench does not reach. The three benches run as extra benches of
 the sign-off configuration, and `make memory-reset` runs in CI and with the
 own checks (`make memory-reset-bad` must refuse its bad input). Each test
 failed on the RTL before the repair that it covers: commit cc5e05e made four
-(runs/r29_rtl_repairs_layout.rst, section 3), and commit 27a40d6 the status
+(runs/r29_rtl_repairs_layout.rst, section 3), commit 27a40d6 the status
 capture as the core reset asserts, whose run reset_capture failed 27 checks
-on the RTL before it (runs/r33_release_2_1.rst).
+on the RTL before it (runs/r33_release_2_1.rst), and commit 29ee6dd the
+status capture soon after the core reset ends, whose run request_after_reset
+failed 12 checks on the RTL before it (runs/r42_release_2_2.rst).
 
 | Rule | Test |
 |---|---|
 | A WAIT lasts until rb_n is high after TWB bus cycles, and a DELAY idles its count, in either order (3.6) | tests/benches/wait_delay_tb.sv, runs busy_die, ready_die and delay_sweep |
 | Every field of an MBIST status capture comes from one state of the run, around a request and as the core reset asserts (7) | tests/benches/mbist_status_tb.sv, runs status and reset_capture |
+| A request loaded just after the core reset ends, with TCK stopped after it, reads running in the run and 2809_0002h after it (7) | tests/benches/mbist_status_tb.sv, run request_after_reset |
 | START, or a PROGRAM, SKIP_MAP or LOG access, that meets the MBIST request has one of the two stated outcomes (5.4) | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
 | rst_n keeps the SRAM contents whatever cycle it falls in (4.1): the core reset asserts on a clk edge, every SRAM enable falls with it, and no SRAM input is driven through logic by a register that rst_n clears between edges | `make memory-reset` (tests/memory_reset/memory_reset.py) |
 | The site pins go idle and DQ is released within 1 ns of rst_n falling (4.1) | tests/benches/wait_delay_tb.sv, run reset_idle |
@@ -387,13 +447,30 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
+* Release 2.2 is not signed off. R43, `make signoff` of 23c2f12 in a
+  clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
+  mutants check, both on signoff/pending, as releases 2.0 and 2.1; every
+  timing item passes. The power figures rest on the kit's typical SRAM
+  views and are estimates.
+* The MBIST status capture, as far as the testbench reaches: the run
+  request_after_reset captures at the fourth TCK edge after the core reset
+  ends, and no run captures at the third, the first edge at which
+  doc/interface.rst 7 promises the flags. The extra benches run on the RTL
+  and in the mutants check only, not on the netlists. The fail bits and the
+  cycle count reach the capture without synchronizers, and the core reset
+  clears them and lowers the flags' mask through two different paths. A
+  capture edge that falls between the two could in silicon read
+  0000_0002h or 2809_0000h where a finished run stood. Each path is bounded
+  to 10 ns (constraints/common.sdc), but their difference is not checked,
+  and a zero-delay simulation cannot show it. Release 2.1 had the same
+  window.
 * Release 2.1 is not signed off. R41, `make signoff` of 8fa87cd in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
   mutants check, both on signoff/pending, as release 2.0; every timing item
   passes. The power figures rest on the kit's typical SRAM views and are
   estimates.
 * The ECO round's fallback for RSZ-0074 (setup repair run again without
-  buffering) has run only in trial X5, on an earlier layout; R40 and R41
+  buffering) has run only in trial X5, on an earlier layout; R40 to R43
   never met that error. Its cause inside OpenROAD is not found.
 * Release 2.0 is not signed off. R31, `make signoff` of 9017217 in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
@@ -508,7 +585,7 @@ package rumur.
 | Command | Does |
 |---|---|
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SRAM inputs against the core reset (`make memory-reset memory-reset-bad`) |
-| `make signoff` | release 2.1 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
+| `make signoff` | release 2.2 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
 | `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
@@ -529,14 +606,16 @@ build folder in runs R12 (a clean clone of 4446b00, 10,549 s on 8 threads)
 and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
-repository are R13's. runs/routed.png and runs/placed.png are run R41's (release 2.1, written
-by `make routed-picture picture` on R41's build; the site 1 and site 3
+repository are R13's. runs/routed.png and runs/placed.png are run R43's (release 2.2, written
+by `make routed-picture picture` on R43's build; the site 1 and site 3
 FIFO SRAMs, left and right in the third row from the top, face south),
-doc/pinout.rst was written from R41's final database,
-runs/release_2.1_manifest.txt holds the checksums of release 2.1's views
-(`make views views-check views-check-bad` and `make manifest RELEASE=2.1
-LAYOUT_RUN=R41` on R41's build after its sign-off run; the clone's only
-change then was the runs/signoff.csv that the run had recorded), and
+doc/pinout.rst was written from R43's final database (`make pinout
+PINOUT_SOURCE=...`), runs/release_2.2_manifest.txt holds the checksums of
+release 2.2's views (`make views views-check views-check-bad` and `make
+manifest RELEASE=2.2 LAYOUT_RUN=R43` on R43's build after its sign-off run;
+the clone's only change then was the runs/signoff.csv that the run had
+recorded), runs/release_2.1_manifest.txt those of release 2.1's views
+(the same commands with RELEASE=2.1 LAYOUT_RUN=R41 on R41's build), and
 runs/release_2.0_manifest.txt holds the checksums of release
 2.0's views, made by `make views views-check` and `make manifest
 RELEASE=2.0 LAYOUT_RUN=R31` on R31's build after its sign-off run (the
