@@ -117,5 +117,6 @@ in this layout, where it was chain 2 in R41's.
 
 Not run: the new bench run on the netlists (sign-off's gatesim runs the
 locked bench only), and a capture at exactly the third TCK edge after the
-core reset, which would need an Update-DR that goes straight on to
-Select-DR-Scan.
+core reset. There the flags are those sampled at the first edge after the
+reset, which no request can yet have changed, so such a capture reads the
+same with or without the mask.

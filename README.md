@@ -453,17 +453,19 @@ Open:
   timing item passes. The power figures rest on the kit's typical SRAM
   views and are estimates.
 * The MBIST status capture, as far as the testbench reaches: the run
-  request_after_reset captures at the fourth TCK edge after the core reset
-  ends, and no run captures at the third, the first edge at which
-  doc/interface.rst 7 promises the flags. The extra benches run on the RTL
-  and in the mutants check only, not on the netlists. The fail bits and the
-  cycle count reach the capture without synchronizers, and the core reset
-  clears them and lowers the flags' mask through two different paths. A
-  capture edge that falls between the two could in silicon read
-  0000_0002h or 2809_0000h where a finished run stood. Each path is bounded
-  to 10 ns (constraints/common.sdc), but their difference is not checked,
-  and a zero-delay simulation cannot show it. Release 2.1 had the same
-  window.
+  request_after_reset captures from the fourth TCK edge after the core
+  reset ends. At the third edge, the first at which doc/interface.rst 7
+  gives the flags, they are those sampled at the first edge after the
+  reset, which no request can yet have changed, so a capture there reads
+  the same with or without the mask and no run tests it. The extra benches
+  run on the RTL and in the mutants check only, not on the netlists. The
+  fail bits and the cycle count reach the capture without synchronizers,
+  and the core reset clears them and lowers the flags' mask through two
+  different paths. A capture edge that falls between the two could in
+  silicon read 0000_0002h or 2809_0000h where a finished run stood. Each
+  path is bounded to 10 ns (constraints/common.sdc), but their difference
+  is not checked, and a zero-delay simulation cannot show it. Release 2.1
+  had the same window.
 * Release 2.1 is not signed off. R41, `make signoff` of 8fa87cd in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
   mutants check, both on signoff/pending, as release 2.0; every timing item
