@@ -54,7 +54,7 @@ DR-13   serious   A second March pass for the FIFOs' port B gave        Each FIF
 DR-14   serious   The TDO half-cycle path had about 0.1 ns of margin.   TDO flops beside the pad, clocked through one      placed timing report,
                                                                         inverter outside the tree; TCK transition set.     sign-off timing
 DR-15   minor     Macro orientations contradicted the LEF pin edge.     An orientation table in the specification.         floorplan check
-DR-16   minor     Two 20 um rings need 46.5 um, not 40.                 A 50 um gap, die about 2.79 mm.                    floorplan script, DRC
+DR-16   minor     Two 20 um rings 5 um apart need 47 um, not 40.        A 50 um gap, die about 2.79 mm.                    floorplan script, DRC
 R-1     serious   1,024-byte codewords in a 256-entry FIFO with         An entry is freed once issued and every earlier    Murphi broadcast model,
                   entries freed only when their own codeword was        codeword is judged; the re-read regenerates its    test=workload, test=reread
                   judged deadlocked all four sites.                     codeword from saved state.

@@ -23,10 +23,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ==============================================================================
 
 # The ring sits in the 50 um gap between the pad row and the core, and takes
-# its supply from the four VDD and four VSS pads.
+# its supply from the four VDD and four VSS pads. Its two loops are 5 um
+# apart, the TopMetal2 space beside a line wider than 5 um over a run of more
+# than 50 um (TM2.bR). A 2 um core offset keeps the outer loop 3 um from the
+# pad row, because the ring generator cuts back a loop that runs within about
+# half a micron of the pad cells' obstructions.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 20 -spacings 2 \
-  -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 20 -spacings 5 \
+  -core_offsets 2 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring
