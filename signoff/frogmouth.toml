@@ -27,13 +27,13 @@ max    = 113
 
 # =======================================================================
 # ==============================================================================
-# MBIST refusal and re-read column gap
+# MBIST refusal, re-read column gap and TAP reset
 # ==============================================================================
 
 [[extra_bench]]
 top      = "frogmouth_extra_tb"
 files    = ["tb/frogmouth_tb_pkg.sv", "tests/benches/frogmouth_extra_tb.sv"]
-plusargs = ["+test=mbist_refused", "+test=tccs"]
+plusargs = ["+test=mbist_refused", "+test=tccs", "+test=tap_reset"]
 
 # =======================================================================
 # ==============================================================================

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// frogmouth_extra_tb.sv  MBIST refusal and re-read column gap testbench
+// frogmouth_extra_tb.sv  MBIST refusal, column gap and TAP reset testbench
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -433,6 +433,45 @@ module frogmouth_extra_tb;
   endtask
 
   // ==========================================================================
+  // IDCODE after a TAP reset
+  // ==========================================================================
+
+  // The IR shift register keeps the last code shifted through a reset by TMS,
+  // so an instruction loaded from it outside Update-IR shows here as that
+  // code's register in place of IDCODE.
+  localparam logic [3:0] RESET_CODES [3] = '{IR_BYPASS, IR_TEST_MODE, IR_MBIST};
+
+  task automatic test_tap_reset();
+    logic [31:0] captured;
+    logic [31:0] value;
+
+    power_up();
+    for (int i = 0; i < 3; i++) begin
+      // Reset by TMS
+      tap_shift(1'b1, 32'(RESET_CODES[i]), 4, captured);
+      tap_steps(1'b1, 5);
+      tap_steps(1'b0, 1);
+      tap_shift(1'b0, 32'h0, 32, value);
+      if (value != IDCODE)
+        fail("tap_reset", $sformatf("DR scan after instruction %04bb and a reset by TMS reads %08Xh, expected %08Xh",
+                                    RESET_CODES[i], value, IDCODE));
+
+      // Reset by tap_trst_n
+      tap_shift(1'b1, 32'(RESET_CODES[i]), 4, captured);
+      tap_tms = 1'b1;
+      tap_trst_n = 1'b0;
+      #(2.0 * TCK_HALF);
+      tap_trst_n = 1'b1;
+      #(2.0 * TCK_HALF);
+      tap_steps(1'b0, 1);
+      tap_shift(1'b0, 32'h0, 32, value);
+      if (value != IDCODE)
+        fail("tap_reset", $sformatf("DR scan after instruction %04bb and tap_trst_n reads %08Xh, expected %08Xh",
+                                    RESET_CODES[i], value, IDCODE));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -459,6 +498,8 @@ module frogmouth_extra_tb;
       test_mbist_refused();
     else if (name == "tccs")
       test_tccs();
+    else if (name == "tap_reset")
+      test_tap_reset();
     else
       fail("main", {"unknown test ", name});
     repeat (10) @(posedge clk);
