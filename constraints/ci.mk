@@ -8,7 +8,7 @@ CI_PLACED       = $(FLOW_BUILD)/place.odb
 
 .PHONY: ci ci-signoff ci-early
 
-ci: ci-signoff ci-flow ci-early check-floorplan memory-reset memory-reset-bad
+ci: ci-signoff ci-flow ci-early check-floorplan memory-reset memory-reset-bad tm2-space-bad
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)

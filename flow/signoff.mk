@@ -4,7 +4,7 @@
 
 FINAL_SCAN_REPORT := $(CHECK_DIR)/reports/scan_final.txt
 
-.PHONY: signoff signoff-run own-checks own-checks-bad final-scan-report \
+.PHONY: signoff signoff-run own-checks own-checks-bad tm2-space-bad final-scan-report \
         final-scan-sim final-sims
 
 # ==============================================================================
@@ -39,7 +39,17 @@ own-checks: check-floorplan final-scan-report final-scan-sim final-sims clock-ga
 # Each of the project's checks refused on its kept bad input
 own-checks-bad: check-floorplan-bad scan-report-bad scan-sim-bad reset-sim-bad scan-capture-sim-bad \
                 mbist-gate-sim-bad clock-gates-sim-bad clock-skew-bad gated-flops-bad hold-buffers-bad \
-                memory-reset-bad
+                memory-reset-bad tm2-space-bad
+
+# The own TM2.bR deck must mark the one broken pair of three.
+tm2-space-bad:
+	@mkdir -p $(LOGS) $(FLOW_BUILD)/tm2_space_bad
+	klayout -zz -r tests/cases/tm2_space_bad.py -rd target=$(FLOW_BUILD)/tm2_space_bad/lines.gds
+	klayout -b -r rules/tm2_wide_space.drc -rd input=$(FLOW_BUILD)/tm2_space_bad/lines.gds \
+	  -rd top_cell=tm2_space_bad -rd report=$(FLOW_BUILD)/tm2_space_bad/report.lyrdb \
+	  > $(LOGS)/tm2_space_bad.log 2>&1
+	test "$$(grep -c '<item>' $(FLOW_BUILD)/tm2_space_bad/report.lyrdb)" = 1
+	grep -q 'polygon: (0,20;0,22;100,22;100,20)' $(FLOW_BUILD)/tm2_space_bad/report.lyrdb
 
 # ==============================================================================
 # Sign-off

@@ -190,3 +190,12 @@ reason = "scan flops and chains are stitched after placement, and compared in fu
 what   = "latch"
 names  = ["u_scan_lockup_*"]
 reason = "lockup latch where a scan chain passes between the SCK and core clock domains"
+
+# ==============================================================================
+# Own rule decks
+# ==============================================================================
+
+# The kit's deck runs TM2.bR shielded and so finds no pair between a wide line
+# and its neighbour on the same layer. This deck runs it transparent.
+[decks]
+own = ["rules/tm2_wide_space.drc"]
