@@ -477,6 +477,14 @@ combinational 0.78, macro 75.58, pad 0.13) and 236.01 mW at the functional
 one (clock 14.19, sequential 7.45, combinational 1.58, macro 6.09, pad
 206.70), estimates on the typical SRAM views; both targets are met.
 
+Release run R46 (runs/r44_release_2_3.rst), release 2.3's layout of commit
+f54621e with the core ring's loops 5 um apart, gave 92.63 mW at the MBIST
+workload (clock 12.20, sequential 3.94, combinational 0.78, macro 75.58, pad
+0.13). The functional workload on R45's final database, which equals R46's,
+gave 235.98 mW (clock 14.15, sequential 7.45, combinational 1.59, macro 6.09,
+pad 206.69). Both are estimates on the typical SRAM views, and both targets
+are met.
+
 8. Verification
 ===============
 

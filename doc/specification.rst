@@ -351,7 +351,10 @@ that the estimate had met.
 ========
 
 The core ring is on TopMetal1 and TopMetal2, 20 um wide, and is fed by the four
-VDD and four VSS pads. The standard-cell grid uses Metal1 rails and TopMetal1
+VDD and four VSS pads. Its VDD and VSS loops are 5 um apart, the TopMetal2
+space beside a line wider than 5 um over a run of more than 50 um (TM2.bR),
+and start 2 um outside the core, so the ring takes 47 um of the 50 um gap and
+leaves 3 um to the pad row. The standard-cell grid uses Metal1 rails and TopMetal1
 and TopMetal2 straps. Over every SRAM, Metal5 straps cross the macro's Metal4
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1. The I/O ring uses
 IOVDD and IOVSS by abutment. The IR-drop budget is derived in 9.4.

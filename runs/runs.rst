@@ -170,6 +170,11 @@ R42     29ee6dd    sign-off    +0.0750 (so)   0.00          +0.034 so  0        
                    (OPEN)
 R43     23c2f12    sign-off    +0.0750 (so)   0.00          +0.034 so  0         0      721,039      r42_release_2_2.rst
                    (OPEN)
+R44     0953c1c    GDS         +0.075 (ext)   0.00          +0.034     0         2      721,039      r44_release_2_3.rst
+R45     7cb8d64    sign-off    +0.0782 (so)   0.00          +0.034 so  0         0      720,823      r44_release_2_3.rst
+                   (OPEN)
+R46     f54621e    sign-off    +0.0782 (so)   0.00          +0.034 so  0         0      720,823      r44_release_2_3.rst
+                   (OPEN)
 ======  =========  ==========  =============  ============  =========  ========  =====  ===========  ========================================
 
 A commit with ``+`` is that commit with the working-tree changes that the
@@ -239,6 +244,14 @@ databases, GDS files and views (but one SPEF header's date); R41 is release
 R42 and R43 are ``make signoff`` of 29ee6dd and of 23c2f12, which adds
 only a testbench run, in clean clones side by side. They built one layout
 byte for byte; R43 is release 2.2's layout run.
+R44 is ``make gds`` of 0953c1c with NUM_CORES=4 in a clean clone, whose
+GDS equals R43's byte for byte. Its DRC figure is sign-off's drc with the
+own TM2.bR deck, which marks the core ring twice there; R43's sign-off run,
+without the deck, counted none on the same GDS (r44_release_2_3.rst,
+section 1).
+R45 and R46 are ``make signoff`` of 7cb8d64 and of f54621e, which adds only
+the own deck, in clean clones side by side. They built one layout byte for
+byte; R46 is release 2.3's layout run.
 R7 is R6's routed database taken through the ECO stage with no rounds
 (``ECO_ROUNDS=0``), the final stage and the GDS. R9 ran synthesis to routing
 at 81b3fc9 with the tree stage's buffers for registers across an SRAM (then

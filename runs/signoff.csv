@@ -3,20 +3,20 @@ frogmouth,bench_mbist_cycles,10249
 frogmouth,bench_mbist_window_end_ns,336395
 frogmouth,bench_mbist_window_start_ns,332070
 frogmouth,bench_throughput_mbps,200
-frogmouth,cell_area_um2,751085
+frogmouth,cell_area_um2,749928
 frogmouth,core_area_um2,4.105e+06
 frogmouth,die_area_um2,7.65607e+06
 frogmouth,excepted_endpoints,2997
 frogmouth,exceptions,30
-frogmouth,hold_slack_ns,0.033915
+frogmouth,hold_slack_ns,0.034321
 frogmouth,max_delays_ns,30
 frogmouth,multicycles,3
 frogmouth,period_ns,10
-frogmouth,power_mw,92.6708
-frogmouth,setup_slack_ns,0.063015
+frogmouth,power_mw,92.6312
+frogmouth,setup_slack_ns,0.072963
 frogmouth,synth_cells,26526
 frogmouth,timed_endpoints,110833
-frogmouth,wire_length_um,3.58689e+06
+frogmouth,wire_length_um,3.58379e+06
 frogmouth_eco1,bench_mbist_cycles,10249
 frogmouth_eco1,bench_mbist_window_end_ns,336395
 frogmouth_eco1,bench_mbist_window_start_ns,332070

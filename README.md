@@ -11,7 +11,7 @@ selects test mode and runs March C- on all 13 SRAMs at once. The chip is built
 flat in IHP SG13G2 with its 83-pad ring: about 33,000 standard cells, 13 SRAM
 macros and a 2.77 mm square die.
 
-![Routed chip, release 2.2, run R43 (commit 23c2f12)](runs/routed.png)
+![Routed chip, release 2.3, run R46 (commit f54621e)](runs/routed.png)
 
 The repository holds the releases below of the same chip. Each is built by
 `make signoff` in a checkout of its commit, from an empty build folder.
@@ -22,12 +22,13 @@ The repository holds the releases below of the same chip. Each is built by
 | 1.1 | release 1.0 with ECO 1, the IRQ_ENABLE register (doc/eco1.rst), made by a scripted ECO on release 1.0's database | 51eef25 | released, **not signed off**: SIGNOFF OPEN, 28 checks passed, pad load open (run R15); views and manifest from run R16 |
 | 2.0 | release 1.1's function, pinout and outline, implemented anew with clock gating for power (doc/power.rst), with four RTL repairs | 9017217 | **not signed off**: SIGNOFF OPEN, 26 checks passed, pad load and mutants open (run R31), every own check passing; views and manifest from run R31 |
 | 2.1 | release 2.0 with the MBIST status capture repaired for a capture that meets the core reset | 8fa87cd (RTL 27a40d6) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R41), every timing item and every own check passing; views and manifest from run R41 |
-| 2.2 | release 2.1 with the MBIST status capture repaired for a scan soon after the core reset ends (doc/interface.rst 7) | 23c2f12 (RTL 29ee6dd) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R43), every timing item and every own check passing; views and manifest from run R43 |
+| 2.2 | release 2.1 with the MBIST status capture repaired for a scan soon after the core reset ends (doc/interface.rst 7) | 23c2f12 (RTL 29ee6dd) | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R43), every timing item and every own check passing; views and manifest from run R43; its core ring breaks TM2.bR (section "Release 2.3") |
+| 2.3 | release 2.2's RTL with the core ring's loops 5 um apart for TM2.bR, an own rule deck for TM2.bR in the sign-off, and a testbench run for the instruction after a TAP reset | f54621e | **not signed off**: SIGNOFF OPEN, 26 passed, pad load and mutants open (run R46), every timing item and every own check passing; views and manifest from run R46 |
 
 At HEAD the sources hold release 1.1's function (ECO 1's RTL and testbench
 patch is folded in) with six RTL repairs (section "Tests beside the locked
-testbench" below), and `make signoff` builds release 2.2 and runs its
-sign-off (section "Release 2.2" below).
+testbench" below), and `make signoff` builds release 2.3 and runs its
+sign-off (section "Release 2.3" below).
 The open item of releases 1.0 and 1.1 is electrical: the specification's
 10 pF board load on the 32 DQ pads and on spi_miso lies past the 10 pF end
 of those pads' delay tables, and the kit has no such pad characterized
@@ -253,10 +254,71 @@ typical SRAM views and is an estimate.
 | Build time | `make signoff` under 6 hours | 7,032 s (1 h 57 min) as one command in a clean clone, beside run R42 | R43's log | met |
 | Reproducible GDS | a rebuild's GDS has the first build's sha256 | R42 and R43: one routed database and one GDS (sha256 db6ec1ba353bd8bb...) | runs/r42_release_2_2.rst | met |
 
+## Release 2.3 (core ring spacing)
+
+Release 2.3 keeps release 2.2's RTL and changes its core ring. The ring's
+VDD and VSS loops, each 20 um wide, were 2 um apart, and on their north and
+south sides, on TopMetal2, they broke the kit's rule TM2.bR (5 um of space
+beside a line wider than 5 um over a run of more than 50 um) along 2,075 um:
+frogmouth:drc:rule/TM2.bR, 2 markers at (1383.12, 344.94) and
+(1383.12, 2422.02) in release 2.2's GDS. From commit 6aa8000 the loops are
+5 um apart and start 2 um outside the core (flow/pdn.tcl,
+doc/specification.rst section 8). The sign-off drc check did not show the
+rule, because the kit's deck runs it as a shielded separation of TopMetal2
+against its own wide part, which hides every pair between two wide lines.
+rules/tm2_wide_space.drc runs it transparent and is listed under
+`[decks] own` in signoff/frogmouth_chip.toml (f54621e), so sign-off reports
+a marker as own/tm2_wide_space/TM2.bR. On release 2.2's GDS it reports the
+two markers above, and on release 2.3's none. `make tm2-space-bad`
+requires the deck to mark a pair 2 um apart and pass the legal pairs beside
+it. The new run tap_reset of tests/benches/frogmouth_extra_tb.sv (7cb8d64)
+reads IDCODE after a TAP reset (section "Tests beside the locked
+testbench").
+
+Release 2.3 is built by run R46, `make signoff` of f54621e as one command
+in a clean clone with an empty build folder (runs/r44_release_2_3.rst). It
+exited with status 0 after 6,352 s (1 h 46 min), with every own check passing:
+
+    SIGNOFF OPEN frogmouth (not signed off): 26 passed; open: mutants,
+    electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both open checks are held by their rows of signoff/pending, as in releases
+2.0 to 2.2: the pad load and the mutants check (25 of 30, 26 asked, with
+the same five survivors). Release 2.3 is therefore **not signed off**. Run
+R45, `make signoff` of 7cb8d64 in a second clean clone, built the same
+layout byte for byte (GDS sha256 f7fa0cb529454298...) and ended with the
+same verdict, its drc check without the own deck.
+
+The figures below are R46's unless another source is named: "sign-off" is
+its sign-off run, "flow" its final stage's own report, "own" the project's
+checks run by `make signoff` on R46's build. Power rests on the kit's
+typical SRAM views and is an estimate.
+
+| Target | Limit | Release 2.3 | Source | State |
+|---|---|---|---|---|
+| Sign-off checks | pass | 26 passed; mutants and electrical open on signoff/pending; slack 105 of 105, clocks 55 of 55, crossings 24 of 24, equiv 6 of 6, rtl 6 of 6, gatesim 24 of 24, LVS 26 of 26, DRC 4 of 4 with the own deck's item own/tm2_wide_space | sign-off | **missed**: pad load, mutants (both on signoff/pending) |
+| Kit rule TM2.bR | no marker | no marker (own deck in sign-off drc; the kit's tables topmetal1 and topmetal2 find none either) | sign-off drc | met |
+| Bench on the RTL | 17 of 17 | 17 of 17 | sign-off bench | met |
+| Coverage | 90% lines and branches | 99.3% lines, 97.2% branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30 (83.3%) with the extra testbenches, 24 of 30 by the locked testbench alone; control 20 of 20 (19 of 20 by the locked testbench) | sign-off mutants | **missed**, on signoff/pending |
+| Setup, all modes, slow and fast | 0 ns | +0.07817 ns (slow, TDO output); registers +0.27477 ns slow; +0.077338 ns fast (rst_n to stage1 D) | sign-off slack | met |
+| Recovery and removal | 0 ns | recovery +0.072963 ns (fast, rst_n to stage1_port RESET_B); removal +0.21478 ns (fast, core reset to the scheduler) | sign-off slack | met |
+| Hold, all modes | 0 ns | +0.034321 ns (fast) | sign-off slack | met |
+| Utilization of the kept outline | 56% | 58.9% after the ECO rounds | flow | met (outline kept) |
+| Core skew, gated leaves counted | 0.6 ns | 0.479 ns slow, 0.190 ns fast | own (scripts/clock_skew.tcl) | met |
+| Hold buffers | 10% of cell area | 1.71% | own (hold-buffers) | met |
+| Power at MBIST | at most 113 mW | 92.63 mW (clock 12.20, sequential 3.94), 26.6% below release 1.1's 126.13 mW | sign-off power | met (estimate) |
+| Power, functional | at most 237.6 mW | 235.98 mW (clock 14.15, pads 206.69) on R45's final database, which is R46's | signoff/frogmouth_power_func.toml | met (estimate) |
+| IR drop at MBIST power | 1.6% | 0.729% (8.75 mV) | sign-off ir | met |
+| Pinout, outline, SRAM placement, grid | as release 1.1 | doc/pinout.rst written from R46's final database: every pad row as release 2.2's | make pinout | met |
+| Own checks on the final netlist | pass | every check passes on the final netlist: chains, scan shift and capture (64 patterns, 404,224 bits, 0 mismatches), MBIST with and without a stuck cell in each kind of SRAM, reset, clock gates, gated flops, SRAM inputs against the core reset | own (make own-checks) | met |
+| Build time | `make signoff` under 6 hours | 6,352 s (1 h 46 min) as one command in a clean clone, beside run R45 | R46's log | met |
+| Reproducible GDS | a rebuild's GDS has the first build's sha256 | R45 and R46: one routed database and one GDS (sha256 f7fa0cb529454298...) | runs/r44_release_2_3.rst | met |
+
 ## Tests beside the locked testbench
 
 The rules below of doc/interface.rst have tests of their own, which the
-locked testbench does not reach. The three benches run as extra benches of
+locked testbench does not reach. The four benches run as extra benches of
 the sign-off configuration, and `make memory-reset` runs in CI and with the
 own checks (`make memory-reset-bad` must refuse its bad input). Each test
 failed on the RTL before the repair that it covers: commit cc5e05e made four
@@ -264,7 +326,12 @@ failed on the RTL before the repair that it covers: commit cc5e05e made four
 capture as the core reset asserts, whose run reset_capture failed 27 checks
 on the RTL before it (runs/r33_release_2_1.rst), and commit 29ee6dd the
 status capture soon after the core reset ends, whose run request_after_reset
-failed 12 checks on the RTL before it (runs/r42_release_2_2.rst).
+failed 12 checks on the RTL before it (runs/r42_release_2_2.rst). The run
+tap_reset (commit 7cb8d64) covers no repair. It reads IDCODE after a TAP
+reset, which no earlier test did, and fails 3 checks on a one-line fault of
+rtl/jtag_tap.sv that passed every other test: the instruction loaded from
+the IR shift register in every state but Update-IR (runs/r44_release_2_3.rst,
+section 2).
 
 | Rule | Test |
 |---|---|
@@ -274,6 +341,7 @@ failed 12 checks on the RTL before it (runs/r42_release_2_2.rst).
 | START, or a PROGRAM, SKIP_MAP or LOG access, that meets the MBIST request has one of the two stated outcomes (5.4) | tests/benches/mbist_meet_tb.sv, runs start, program, skip_map and log |
 | rst_n keeps the SRAM contents whatever cycle it falls in (4.1): the core reset asserts on a clk edge, every SRAM enable falls with it, and no SRAM input is driven through logic by a register that rst_n clears between edges | `make memory-reset` (tests/memory_reset/memory_reset.py) |
 | The site pins go idle and DQ is released within 1 ns of rst_n falling (4.1) | tests/benches/wait_delay_tb.sv, run reset_idle |
+| Test-Logic-Reset selects IDCODE, entered by tap_tms or by tap_trst_n, and the instruction changes only at Update-IR (4.1, 7) | tests/benches/frogmouth_extra_tb.sv, run tap_reset |
 
 ## Release 1.0
 
@@ -433,6 +501,10 @@ another record is named; run R13 repeated every figure):
   -0.113 ns; the TCK pad now drives one buffer for both tree roots), power
   92.58 mW at MBIST and 235.36 mW functional against 113 and 237.6 mW
   (estimates), and a pinout whose every pad row equals release 1.1's.
+* TM2.bR at the core ring (runs/r44_release_2_3.rst): release 2.2's two
+  loops, 2 um apart, broke it on the north and south sides, 2 markers in
+  its GDS by the own deck. Release 2.3 draws them 5 um apart, 2 um outside
+  the core, and R46's sign-off drc passes the own deck's item own/tm2_wide_space.
 * The own netlist checks on a gated netlist, run on R17's routed netlist:
   reset, gate-level MBIST with and without a stuck cell, scan shift, and
   scan capture (64 patterns, 403,776 bits, 0 mismatches) pass, and so does
@@ -447,6 +519,18 @@ another record is named; run R13 repeated every figure):
 
 Open:
 
+* Release 2.3 is not signed off. R46, `make signoff` of f54621e in a
+  clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
+  mutants check, both on signoff/pending, as releases 2.0 to 2.2; every
+  timing item passes. The power figures rest on the kit's typical SRAM
+  views and are estimates.
+* The kit's deck writes TM2.bR, M1.e, M1.f, Mn.e and Mn.f as a separation
+  of a layer against its own wide part, which KLayout runs shielded, so a
+  pair of wide lines too close is not reported. Sign-off covers TM2.bR by
+  the own deck rules/tm2_wide_space.drc. The other ten (Metal1 to Metal5)
+  were run transparent once, on R45's GDS, by a script not kept in the
+  repository, and found nothing; sign-off does not cover them
+  (runs/r44_release_2_3.rst, section 4).
 * Release 2.2 is not signed off. R43, `make signoff` of 23c2f12 in a
   clean clone, ends SIGNOFF OPEN on the pad load (electrical) and the
   mutants check, both on signoff/pending, as releases 2.0 and 2.1; every
@@ -586,13 +670,13 @@ package rumur.
 
 | Command | Does |
 |---|---|
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the SRAM inputs against the core reset (`make memory-reset memory-reset-bad`) |
-| `make signoff` | release 2.2 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the SRAM inputs against the core reset (`make memory-reset memory-reset-bad`) and the own TM2.bR deck on its bad layout (`make tm2-space-bad`) |
+| `make signoff` | release 2.3 from an empty build folder to the filled GDS, then the full sign-off run (`signoff/frogmouth.toml`, with `--record`) and the own checks side by side; in a checkout of 51eef25 it builds release 1.0 and ECO 1 and signs off both |
 | `make report` | synthesis, floorplan, scan replacement, power grid and placement, with the placed figures in build/flow/reports/place.txt |
 | `make stitch scan-report scan-sim` | scan chains stitched by placement, the chain balance report, and the shift simulation on the stitched netlist |
 | `make cts route eco final gds` | clock tree and its repair, routing, the ECO rounds on the extracted wires, fill cells and final views, and the sealed, filled GDS; each routed stage is extracted in a session of its own |
 | `make own-checks` | utilization and outline, chain balance, shift and capture simulations, four-state reset simulation, gate-level MBIST with and without a stuck cell in each kind of SRAM, the clock-gate simulation on the RTL and the final netlist (`make clock-gates-sim`), the share of flops behind a gate (`make gated-flops`), core-domain skew, hold-buffer area and the SRAM inputs against the core reset (`make memory-reset`) |
-| `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse |
+| `make own-checks-bad` | each of those checks run on its kept bad input, which it must refuse, and the own TM2.bR deck (rules/tm2_wide_space.drc, run by sign-off's drc check) on a drawn layout with one broken pair (`make tm2-space-bad`) |
 | `make views views-check` | the hand-off views (GDS, netlists with and without physical cells, LEF, Liberty at slow, typical and fast, SPEF at slow, typical and fast, one SDC per mode) in build/flow/views, each read back; `make views-check-bad` must refuse a missing Liberty |
 | `make manifest LAYOUT_RUN=NAME` | runs/release_1.0_manifest.txt, the sha256 of every view with the commit and the run (scripts/release_manifest.py); `make manifest-bad` must refuse a missing LEF |
 | `make pinout` | doc/pinout.rst from the final database |
@@ -608,11 +692,15 @@ build folder in runs R12 (a clean clone of 4446b00, 10,549 s on 8 threads)
 and R13 (a clean clone of a21d4cd). `make views views-check`, `make manifest`,
 `make test-logs` and `make routed-picture` were run on R13's build
 afterwards: the views' checksums and the scan and MBIST logs in this
-repository are R13's. runs/routed.png and runs/placed.png are run R43's (release 2.2, written
-by `make routed-picture picture` on R43's build; the site 1 and site 3
+repository are R13's. runs/routed.png and runs/placed.png are run R46's (release 2.3, written
+by `make routed-picture picture` on R46's build; the site 1 and site 3
 FIFO SRAMs, left and right in the third row from the top, face south),
-doc/pinout.rst was written from R43's final database (`make pinout
-PINOUT_SOURCE=...`), runs/release_2.2_manifest.txt holds the checksums of
+doc/pinout.rst was written from R46's final database (`make pinout
+PINOUT_SOURCE=...`), runs/release_2.3_manifest.txt holds the checksums of
+release 2.3's views (`make views views-check views-check-bad` and `make
+manifest RELEASE=2.3 LAYOUT_RUN=R46` on R46's build after its sign-off run;
+the clone's only change then was the runs/signoff.csv that the run had
+recorded), runs/release_2.2_manifest.txt those of
 release 2.2's views (`make views views-check views-check-bad` and `make
 manifest RELEASE=2.2 LAYOUT_RUN=R43` on R43's build after its sign-off run;
 the clone's only change then was the runs/signoff.csv that the run had
